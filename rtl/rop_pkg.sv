@@ -82,7 +82,7 @@ package rop_pkg;
     front_t front;
     logic [3:0] tile_y;
     logic [3:0] tile_x;
-    logic [15:0] cover;
+    logic [15:0] coverage;
     logic [15:0][23:0] depth;
   } tile_t;
 
@@ -103,7 +103,7 @@ package rop_pkg;
     logic [3:0] tile_y;
     logic [3:0] tile_x;
     logic [1:0] quad;
-    logic [3:0] cover;
+    logic [3:0] coverage;
   } meta_t;
 
 endpackage

@@ -1,0 +1,253 @@
+// Coarse raster: holds the current triangle in the coefficient register and walks
+// the 16x16 tiles of its bounding box row-major, one per cycle. A tile is rejected
+// when some edge is negative at all of its pixel centres, which we test at the
+// pixel where that edge is largest. The coefficient register also feeds the fine
+// raster's walk and all 16 pixel evaluators, so a new triangle is loaded only
+// once the fine raster holds no tile of the previous one ahead of its evaluators.
+module rop_raster_coarse
+  import rop_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic stall_q,
+  input  logic fill_q,
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic [1:0] in_kind,
+  input  logic [30:0] in_handle,
+  input  logic [2:0][30:0] in_edge_base,
+  input  logic [2:0][21:0] in_edge_dx,
+  input  logic [2:0][21:0] in_edge_dy,
+  input  logic [2:0][22:0] in_edge_rise,
+  input  logic [44:0] in_depth_base,
+  input  logic [35:0] in_depth_dx,
+  input  logic [35:0] in_depth_dy,
+  input  logic [3:0] in_tile_x_min,
+  input  logic [3:0] in_tile_x_max,
+  input  logic [3:0] in_tile_y_min,
+  input  logic [3:0] in_tile_y_max,
+  output logic coarse_push,
+  output logic [1:0] coarse_kind,
+  output logic [1:0] coarse_tile_x,
+  output logic [1:0] coarse_tile_y,
+  output logic [1:0] coarse_x_first,
+  output logic [1:0] coarse_x_last,
+  output logic [1:0] coarse_y_first,
+  output logic [1:0] coarse_y_last,
+  output logic [2:0][30:0] coarse_edge,
+  output logic [44:0] coarse_depth,
+  input  logic fine_space,
+  input  logic fine_idle,
+  output logic [30:0] coef_handle,
+  output logic [2:0][21:0] coef_edge_dx,
+  output logic [2:0][23:0] coef_edge_dx3,
+  output logic [2:0][21:0] coef_edge_dy,
+  output logic [2:0][23:0] coef_edge_dy3,
+  output logic [35:0] coef_depth_dx,
+  output logic [37:0] coef_depth_dx3,
+  output logic [35:0] coef_depth_dy,
+  output logic [37:0] coef_depth_dy3
+);
+
+  // Tile steps: 16 times the first three multiples of a coefficient
+  function automatic logic [30:0] edge_step(input logic [1:0] count, input logic [21:0] single,
+                                            input logic [23:0] triple);
+    logic [30:0] step;
+    case (count)
+      2'd0: step = '0;
+      2'd1: step = 31'($signed({single, 4'b0}));
+      2'd2: step = 31'($signed({single, 5'b0}));
+      default: step = 31'($signed({triple, 4'b0}));
+    endcase
+    return step;
+  endfunction
+
+  function automatic logic [44:0] depth_step(input logic [1:0] count, input logic [35:0] single,
+                                             input logic [37:0] triple);
+    logic [44:0] step;
+    case (count)
+      2'd0: step = '0;
+      2'd1: step = 45'($signed({single, 4'b0}));
+      2'd2: step = 45'($signed({single, 5'b0}));
+      default: step = 45'($signed({triple, 4'b0}));
+    endcase
+    return step;
+  endfunction
+
+  logic advance;
+  logic take;
+
+  logic [1:0] coef_kind_q;
+  logic [2:0][30:0] coef_edge_base_q;
+  logic [2:0][26:0] coef_edge_reach_q;
+  logic [44:0] coef_depth_base_q;
+  logic [3:0] coef_x_min_q;
+  logic [3:0] coef_x_max_q;
+  logic [3:0] coef_y_min_q;
+  logic [3:0] coef_y_max_q;
+  logic [2:0][23:0] in_edge_dx3;
+  logic [2:0][23:0] in_edge_dy3;
+  logic [2:0][26:0] in_edge_reach;
+  logic gclk_coef;
+
+  logic active_q;
+  logic [1:0] walk_x_q;
+  logic [1:0] walk_y_q;
+  logic walk_last_x;
+  logic walk_last_y;
+  logic walk_marker;
+  logic issue;
+  logic active_next;
+
+  logic c1_valid_q;
+  logic [1:0] c1_kind_q;
+  logic [1:0] c1_tile_x_q;
+  logic [1:0] c1_tile_y_q;
+  logic [1:0] c1_x_first_q;
+  logic [1:0] c1_x_last_q;
+  logic [1:0] c1_y_first_q;
+  logic [1:0] c1_y_last_q;
+  logic [2:0][30:0] c1_edge_q;
+  logic [44:0] c1_depth_q;
+  logic [2:0][30:0] c1_edge_next;
+  logic [44:0] c1_depth_next;
+  logic [2:0] outside;
+  logic reject;
+  logic c1_leave;
+  logic c1_valid_next;
+  logic gclk_c1;
+
+  assign advance = !stall_q && !fill_q;
+
+  // Coefficient register
+  assign take = in_valid && in_ready && advance;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      in_edge_dx3[k] = 24'($signed(in_edge_dx[k])) + 24'($signed({in_edge_dx[k], 1'b0}));
+      in_edge_dy3[k] = 24'($signed(in_edge_dy[k])) + 24'($signed({in_edge_dy[k], 1'b0}));
+      in_edge_reach[k] = {in_edge_rise[k], 4'b0} - 27'(in_edge_rise[k]);
+    end
+  end
+
+  rop_clock_gate u_gate_coef (
+    .clk(clk),
+    .en(take),
+    .test_en(scan_en),
+    .gclk(gclk_coef)
+  );
+
+  always_ff @(posedge gclk_coef) begin
+    coef_kind_q <= in_kind;
+    coef_handle <= in_handle;
+    coef_edge_base_q <= in_edge_base;
+    coef_edge_dx <= in_edge_dx;
+    coef_edge_dy <= in_edge_dy;
+    coef_edge_dx3 <= in_edge_dx3;
+    coef_edge_dy3 <= in_edge_dy3;
+    coef_edge_reach_q <= in_edge_reach;
+    coef_depth_base_q <= in_depth_base;
+    coef_depth_dx <= in_depth_dx;
+    coef_depth_dy <= in_depth_dy;
+    coef_depth_dx3 <= 38'($signed(in_depth_dx)) + 38'($signed({in_depth_dx, 1'b0}));
+    coef_depth_dy3 <= 38'($signed(in_depth_dy)) + 38'($signed({in_depth_dy, 1'b0}));
+    coef_x_min_q <= in_tile_x_min;
+    coef_x_max_q <= in_tile_x_max;
+    coef_y_min_q <= in_tile_y_min;
+    coef_y_max_q <= in_tile_y_max;
+  end
+
+  // Walk of the 16x16 tiles; a marker is one item at tile (0,0)
+  assign walk_last_x = walk_x_q == coef_x_max_q[3:2];
+  assign walk_last_y = walk_y_q == coef_y_max_q[3:2];
+  assign walk_marker = coef_kind_q != KIND_GEOM;
+  assign issue = active_q && advance && (!c1_valid_q || c1_leave);
+  assign active_next = take || (active_q && !(issue && (walk_marker || (walk_last_x && walk_last_y))));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_q <= 1'b0;
+      walk_x_q <= 2'd0;
+      walk_y_q <= 2'd0;
+    end else begin
+      active_q <= active_next;
+      if (take) begin
+        walk_x_q <= in_tile_x_min[3:2];
+        walk_y_q <= in_tile_y_min[3:2];
+      end else if (issue) begin
+        walk_x_q <= walk_last_x ? coef_x_min_q[3:2] : walk_x_q + 2'd1;
+        walk_y_q <= walk_last_x ? walk_y_q + 2'd1 : walk_y_q;
+      end
+    end
+  end
+
+  // Values at the tile's pixel (0,0)
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      c1_edge_next[k] = coef_edge_base_q[k] + edge_step(walk_x_q, coef_edge_dx[k], coef_edge_dx3[k])
+                        + edge_step(walk_y_q, coef_edge_dy[k], coef_edge_dy3[k]);
+    end
+  end
+
+  assign c1_depth_next = coef_depth_base_q + depth_step(walk_x_q, coef_depth_dx, coef_depth_dx3)
+                         + depth_step(walk_y_q, coef_depth_dy, coef_depth_dy3);
+
+  rop_clock_gate u_gate_c1 (
+    .clk(clk),
+    .en(issue),
+    .test_en(scan_en),
+    .gclk(gclk_c1)
+  );
+
+  always_ff @(posedge gclk_c1) begin
+    c1_kind_q <= coef_kind_q;
+    c1_tile_x_q <= walk_x_q;
+    c1_tile_y_q <= walk_y_q;
+    c1_x_first_q <= walk_x_q == coef_x_min_q[3:2] ? coef_x_min_q[1:0] : 2'd0;
+    c1_x_last_q <= walk_last_x ? coef_x_max_q[1:0] : 2'd3;
+    c1_y_first_q <= walk_y_q == coef_y_min_q[3:2] ? coef_y_min_q[1:0] : 2'd0;
+    c1_y_last_q <= walk_last_y ? coef_y_max_q[1:0] : 2'd3;
+    c1_edge_q <= c1_edge_next;
+    c1_depth_q <= c1_depth_next;
+  end
+
+  // Trivial reject at each edge's largest pixel value
+  function automatic logic sum_negative(input logic [30:0] a, input logic [30:0] b);
+    return 1'((a + b) >> 30);
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      outside[k] = sum_negative(c1_edge_q[k], 31'(coef_edge_reach_q[k]));
+    end
+  end
+
+  assign reject = c1_kind_q == KIND_GEOM && (|outside);
+  assign c1_leave = c1_valid_q && advance && (reject || fine_space);
+  assign coarse_push = c1_valid_q && advance && !reject && fine_space;
+  assign c1_valid_next = issue || (c1_valid_q && !c1_leave);
+
+  // The ready is registered: the next item is taken only when the walk, the
+  // tile stage and the fine raster up to its evaluators are all empty.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c1_valid_q <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      c1_valid_q <= c1_valid_next;
+      in_ready <= !active_next && !c1_valid_next && fine_idle && !coarse_push;
+    end
+  end
+
+  assign coarse_kind = c1_kind_q;
+  assign coarse_tile_x = c1_tile_x_q;
+  assign coarse_tile_y = c1_tile_y_q;
+  assign coarse_x_first = c1_x_first_q;
+  assign coarse_x_last = c1_x_last_q;
+  assign coarse_y_first = c1_y_first_q;
+  assign coarse_y_last = c1_y_last_q;
+  assign coarse_edge = c1_edge_q;
+  assign coarse_depth = c1_depth_q;
+
+endmodule
