@@ -1,0 +1,289 @@
+Protocol models
+===============
+
+The dispatch, return and drain protocol of the reorder buffer and the stall
+pipeline in front of it are model-checked in Murphi with Rumur. The two models
+are in ``model/``. ``make model`` generates each verifier, compiles it and runs
+it, and fails unless every design configuration ends without error and every
+mutant ends with its own error. It runs outside CI and takes under two minutes
+with four threads. Generated C, binaries and logs go to
+``build/model/``.
+
+Both models keep ghost sequence numbers. Each quad or bin marker takes the next
+number when it enters the model, and every number drops by one when the drain
+retires an entry, so the head entry must hold 0 and the numbers stay bounded.
+The shader cluster returns the number it received as the quad's color. Order,
+loss and duplication are all checked through these numbers.
+
+Message model
+-------------
+
+``rop_messages.m`` holds the reorder buffer (state, marker, metadata, color and
+a sent flag per entry, ``head``, ``tail`` and the occupancy ``count``), the
+``disp_*`` port register and the shader cluster, which holds at most one quad
+per tag and returns them in any order. Its rules fire in any interleaving:
+
+- a quad pop allocates tag ``tail`` and loads the port register,
+- a marker pop allocates an entry that is returned at once and never sent,
+- the port handshake hands the quad to the shader cluster,
+- a return writes the color at its tag and marks the entry returned,
+- a stray return from a faulty shader cluster names a tag that is not
+  outstanding and is dropped and counted (the counter saturates),
+- the drain retires the head entry once it is returned.
+
+A return for a tag that is not outstanding is an error in the rule of the
+correct shader cluster. The model checks that a tag is owned by one quad at a
+time (an allocation never meets a live entry, a tag is never in the shader
+cluster twice, a quad is sent once), that each color ends in its own entry,
+that the drain follows issue order, and that the drain can always retire again
+(a liveness property, so neither a deadlock nor a livelock passes). Cover
+properties show that the buffer fills, that returns overtake the head, that
+the tags wrap and that the stray counter saturates.
+
+Stall pipeline model
+--------------------
+
+``rop_stall.m`` is a cycle model. One rule firing is one clock cycle, and it
+computes the next value of every register from the current values and the
+inputs of that cycle. The inputs are ``disp_ready``, at most one shader return,
+the drain side (waits, takes the head, or waits with ``color_conflict``) and
+the raster's next item (nothing, a bin marker, or a tile with 0 to
+``TILE_QUADS`` visible quads). The registers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Model
+   * - ``stall_q``
+     - ``!disp_ready | rob_almost_full | color_conflict``, 1 in reset
+   * - ``fill_q``
+     - queue level register at or above the high-water mark
+   * - depth read stage
+     - read issued on the last edge, written on the next edge
+   * - depth pass-mask register
+     - pushed into the queue on the next edge, tiles with mask 0 dropped
+   * - quad queue
+     - tiles and markers, a tile leaves after its last visible quad
+   * - ``disp_*`` port register
+     - loads only on a quad pop, valid clears on a handshake
+   * - reorder buffer
+     - as in the message model, with ``count`` and ``rob_almost_full``
+   * - shader cluster
+     - one quad per tag, returns from the cycle after the handshake
+
+A depth read is issued when ``stall_q`` and ``fill_q`` are low and no read was
+issued on the last edge. A pop needs ``!stall_q && (!disp_valid || disp_ready)``
+and a non-empty queue, for quads and markers alike. The model checks that no
+quad is lost, duplicated or reordered, that each color ends in its own entry,
+that a tag is sent once per allocation, that every depth read is written on
+the next edge and never shares an edge with a new read, that neither the queue
+nor the reorder buffer overflows, that no pop and no read issue happens on the
+second edge after a cycle with ``disp_ready`` low, and that the drain can
+always retire again. Cover properties show that the reorder buffer and the
+queue both fill completely, so neither threshold is set early.
+
+Thresholds
+----------
+
+The reorder buffer's ``rob_almost_full`` compares the occupancy register and
+goes straight into ``stall_next``. When ``count`` reaches the threshold in
+cycle c, ``stall_q`` is set at edge c+1, so one more pop (in cycle c) can still
+allocate. The threshold is therefore N - 1 for N entries, 127 for the
+128-entry buffer. Each register stage added between ``count`` and ``stall_q``
+lowers it by one. ``count`` rises on every quad and marker pop and falls on the
+drain handshake, and an allocation is checked against ``count`` before that
+cycle's drain, so the entry being drained is never allocated in the same cycle.
+
+``fill_q`` compares the queue level register at the edge, so it follows the
+level one cycle late. Depth issues at most one item every second edge and the
+item reaches the queue two edges after its issue. When a push brings the level
+to the mark, at most one more item can still be pushed before ``fill_q`` holds
+the issue, so the mark is the queue size less one, 7 for the 8-entry queue. A
+push is checked against the level before that cycle's pop. The margin holds
+only while bin markers keep the same cadence and latency through depth as
+tiles. With a latency of L edges from issue to push and at most one issue every
+P edges, the margin is the number of issues that fit in the L + 1 edges after
+the issue whose push reached the mark, which is 1 for L = 2 and P = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - Model (N = 4, queue 3)
+     - One step later
+     - Design (N = 128, queue 8)
+   * - ``rob_almost_full``
+     - ``count >= 3`` passes, buffer full reached
+     - ``count >= 4``: allocation into a full buffer
+     - ``count >= 127``
+   * - ``fill_q``
+     - ``level >= 2`` passes, queue full reached
+     - ``level >= 3``: queue overflow
+     - ``level >= 7``
+
+Decided rules
+-------------
+
+The models fixed these rules for the RTL:
+
+- ``stall_q`` has exactly the three sources and one register stage. The queue
+  level is not a source (design review finding R1), because a stall freezes the
+  queue's own pop and the model then never retires again.
+- The port register loads only on a quad pop, and its valid stays set until the
+  handshake. With a pop that needs only ``!stall_q`` (design review finding R2)
+  the register is overwritten one cycle into a ``disp_ready`` dip, and the lost
+  quad's tag is already allocated.
+- A marker pop follows the same pop condition as a quad pop, allocates an entry
+  marked returned and leaves the port register alone.
+- A return is accepted only when the tag is outstanding, and that condition
+  gates the color write and the discard flag as well as the returned flag. A
+  return for a returned entry that waits for the drain would otherwise replace
+  its color.
+- The drain acts on the registered returned flag, so the color of an entry is
+  read no earlier than the cycle after its return was written.
+- The depth write enable is the read issued on the last edge, gated by neither
+  ``stall_q`` nor ``fill_q``.
+
+A duplicate return that arrives after its tag has been drained and allocated
+again cannot be told from the new quad's return. The stray counter catches only
+returns for tags that are not outstanding when they arrive, and the shader
+cluster must not return a tag twice.
+
+Mutants
+-------
+
+Each mutant below breaks one rule, and ``make model`` runs it every time and
+requires the named error. The checks for a tag held twice in the shader
+cluster and for a quad sent twice have not been seen to fail on their own,
+because the mutants that reach them are caught first by the allocation and
+port checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Broken rule
+     - Error reported
+   * - Message
+     - allocation while the buffer is full
+     - allocation into a live entry
+   * - Message
+     - marker allocated as outstanding
+     - deadlock
+   * - Message
+     - drain of an entry that has not returned
+     - drained a quad before its return
+   * - Message
+     - stray return accepted for a returned entry
+     - color written into another entry
+   * - Stall
+     - ``rob_almost_full`` at ``count >= N``
+     - allocation into a full reorder buffer
+   * - Stall
+     - high-water mark at the queue size
+     - quad queue overflow
+   * - Stall
+     - queue level in ``stall_next``
+     - liveness violated
+   * - Stall
+     - pop ignores the port register
+     - port register loaded before its handshake
+   * - Stall
+     - ``disp_ready`` registered before ``stall_next``
+     - stage advanced two edges after ``disp_ready`` fell
+   * - Stall
+     - depth write held by ``stall_q``
+     - depth read not written on the next edge
+
+Results
+-------
+
+Rumur v2025.02.02, verifiers compiled with ``cc -O2 -mcx16`` and run with four
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sizes
+     - States
+     - Rules fired
+     - Time
+   * - ``messages_rob8``
+     - 8 entries
+     - 472,145
+     - 4,485,050
+     - 9 s
+   * - ``messages_rob4``
+     - 4 entries
+     - 2,841
+     - 15,534
+     - below 1 s
+   * - ``stall_rob4_queue3_tile4``
+     - 4 entries, queue 3, tiles of up to 4 quads
+     - 258,245
+     - 2,396,218
+     - 18 s
+   * - ``stall_rob4_queue3_tile2``
+     - 4 entries, queue 3, tiles of up to 2 quads
+     - 64,885
+     - 583,434
+     - 4 s
+   * - ``stall_rob6_queue4_tile2``
+     - 6 entries, queue 4, tiles of up to 2 quads
+     - 2,635,111
+     - 33,568,910
+     - 248 s
+
+The last run is made only with ``MODEL_LARGE=1``, because it comes close to the
+five-minute limit. A stall model with 5 entries, a queue of 4 and tiles of up
+to 4 quads took 462 s and was cut back to the sizes above. Tiles of 4 quads
+arrive faster than dispatch sends them, which fills the queue without any
+stall, and tiles of 2 quads give the longest runs of mixed markers and quads.
+
+What the models leave out
+-------------------------
+
+- The depth buffer contents and the 256-cycle depth clear. A bin marker takes
+  one depth slot like a tile.
+- Blend, the color buffer and resolve. The drain's readiness and
+  ``color_conflict`` are free inputs, and ``color_conflict`` is raised only
+  while an entry waits at the drain.
+- The discard flag, which travels with the color.
+- The read latency of the reorder buffer macros at the drain. Retiring an entry
+  later only lowers the occupancy later, which is safe.
+- The raster stages ahead of depth. The raster is a free source behind the
+  same issue gate.
+- The ``stall_q`` copies (one copy is modelled) and resets after the first.
+- Tags are 2 to 3 bits wide instead of 7, and the stray counter saturates at
+  2 instead of 255.
+
+Testbench cases
+---------------
+
+Each counterexample above is a case for the top-level testbench, driven at
+full size:
+
+1. Buffer full. Hold the drain (``axi_wready`` low during a resolve) while full
+   tiles stream with ``disp_ready`` high and every quad returns within a few
+   cycles. The occupancy reaches 128 and no further, tag 0 is sent again only
+   after the first drain, and every tag is sent once per allocation.
+2. Queue at the mark. Send full tiles with ``disp_ready`` toggling every cycle,
+   then low for several cycles. The queue reaches 8 entries and never
+   overflows, and no tile is lost.
+3. Recovery after a long stall. A bin-covering triangle with ``disp_ready`` low
+   for 50 cycles while the queue is at its mark, then high. Pops resume on the
+   second edge after ``disp_ready`` rises and the bin completes.
+4. One-cycle dip. With a quad of tag T in the port register and the queue not
+   empty, ``disp_ready`` is low for exactly one cycle. ``disp_data`` stays
+   stable until the handshake, the next quad carries tag T+1 and no tag appears
+   twice on the port.
+5. Freeze timing. A bench assertion that no tag is allocated and no depth read
+   is issued on the second edge after a cycle with ``disp_ready`` low.
+6. Stray returns. Returns for a tag never allocated, for a marker's entry, for
+   a drained tag, and for a returned entry held at the drain, whose color must
+   not change. Each counts once and the counter saturates at 255, with the
+   images unchanged.
+7. Out-of-order returns across the wrap from tag 127 to tag 0, in reverse order,
+   with bin markers between the quads.
