@@ -1,0 +1,164 @@
+Limmat-ROP design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it (normal traffic, limits, errors and mode changes, area and pin
+counts, timing and power budgets) and reported only faults they could show,
+each with its failing case. The plan was then fixed, and the specification
+contains every fix below.
+
+No test or run in the table has been run yet, so every status is planned. A
+status changes to passed or failed when the run exists and has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A bin-covering triangle fills the quad queue. With the queue level in
+       the stall, the stall freezes the queue's own pop and the block hangs.
+     - serious
+     - The stall has only its three sources. A separate ``fill_q`` holds the
+       raster and depth read issue only.
+     - Murphi stall model (deadlock), ``workload`` run with full tiles
+     - planned
+   * - R2
+     - ``disp_ready`` low for one cycle. The tag stage advances into a port
+       register that is not accepting, and a quad is lost with its tag
+       allocated, or one quad is sent twice under one tag.
+     - serious
+     - The port register is outside the gated group and loads only on a pop
+       (``!stall_q`` and ``!disp_valid`` or ``disp_ready``). The almost-full
+       margin counts every quad that can still pop.
+     - Murphi stall and message models, ``backpressure`` run with one-cycle
+       dips, testbench check of one send per allocation
+     - planned
+   * - R3
+     - One state copy serves two bins, so a bin's last quads blend with the
+       next bin's factors, or resolve uses the next bin's base.
+     - serious
+     - Front copy loaded when the bin start passes setup, back copy when the
+       drain reaches it. Markers travel in order.
+     - ``state_change`` run
+     - planned
+   * - R4
+     - Resolve and then a clear after every bin, with the front end frozen,
+       give 0.57 quad per cycle at depth complexity one, and an in-bin figure
+       never shows it.
+     - serious
+     - Clear merged into resolve. The drain waits without the stall. The
+       workload reports the in-bin and whole-run rates, and the
+       specification states the expected rate.
+     - ``workload`` run figures, check of 512 beats in 512 cycles with
+       ``axi_wready`` high
+     - planned
+   * - R5
+     - The discard bit was stored nowhere, so a discarded quad was blended.
+     - serious
+     - Discard flags beside the returned flags. Discard suppresses the color
+       write only, and a shader that can discard runs with depth writes off.
+     - ``blend`` run with discarded quads
+     - planned
+   * - R6
+     - A plane in units of one depth code reaches only 2^23 codes, so depths
+       0.9 and 1.0 cannot be sent, and a plane referred to the screen origin
+       overflows.
+     - serious
+     - Plane at vertex 0 in half-code units (code = clamp(round(2 x plane))),
+       rebased to the bin with products of 48 bits or more.
+     - ``depth`` run with flat planes at 0.9 and 1.0 and steep slopes far from
+       the origin
+     - planned
+   * - R7
+     - A bin start just after a core reset is drawn with default state, and a
+       fabric reset in mid-bin sends defaults into the core.
+     - serious
+     - Resend only after a core reset, bin start held until the set has
+       arrived, nothing sent after a fabric reset alone, first request only
+       once the acknowledge is low.
+     - ``core_reset`` and ``fabric_reset`` runs with a bin start or an AHB
+       write in the first cycle after the reset
+     - planned
+   * - R8
+     - A core reset in mid-burst or mid-record leaves the L2 or the input
+       parser out of step, and a later bin end overwrites another bin.
+     - serious
+     - L2 port and binning unit reset with the core. The input drops to the
+       next record end and then to the next bin start. Resolve only for a bin
+       started since the reset.
+     - ``core_reset`` run in mid-record and in mid-burst
+     - planned
+   * - R9
+     - ``ahb_hreadyout`` low in reset breaks AHB-Lite, and a synchronized
+       fabric reset loses the first write after it.
+     - serious
+     - ``ahb_hreadyout`` high in reset. Fabric flops reset synchronously from
+       ``ahb_hresetn`` directly.
+     - ``fabric_reset`` run with a write and a read in the first cycle after
+       the reset
+     - planned
+   * - R10
+     - With the color row flush south, C3 blocks the border of the west half,
+       and all back-end traffic crosses it on M6.
+     - serious
+     - One row of all seven 256x128 macros along the north edge, channels
+       opening south onto one logic band, C3's channel ending at the dispatch
+       pins.
+     - First placement and global route (congestion map), floorplan check in
+       CI
+     - planned
+   * - R11
+     - A bin start without a clear lets the next bin blend into a word that
+       resolve has not read yet.
+     - minor
+     - The next bin's drain waits until resolve has read its last word, with
+       or without a clear.
+     - ``state_change`` run with a bin without a clear
+     - planned
+   * - R12
+     - A blend latency that is a multiple of 4 meets its own write-back on a
+       full-tile stream.
+     - minor
+     - Odd read-to-write latency (3).
+     - ``workload`` run figure
+     - planned
+   * - R13
+     - Synthesis merges the equal ``stall_q`` copies into one.
+     - minor
+     - Keep the copies in synthesis.
+     - ``stall_q`` copy count in the synthesized netlist
+     - planned
+   * - R14
+     - Rows under 14 um in the pin channels get no taps, and every cell there
+       fails the tap rule.
+     - minor
+     - Taps in the channel rows by script, or blocked rows with the logic at
+       the channel mouths.
+     - Early sign-off in CI, floorplan check in CI (rows without taps)
+     - planned
+   * - R15
+     - M6 and M8 both run horizontally, so the M8/M9 mesh meets the M5/M6
+       grid only where straps happen to overlap.
+     - minor
+     - M7 straps or stacked vias tie M6 to M8.
+     - Sign-off grid and IR checks
+     - planned
+   * - R16
+     - S12.4 was undefined, and 17-bit coordinates do not fit three data
+       words.
+     - minor
+     - S12.4 is 17-bit two's complement, and the 198 bits of geometry use the
+       three data words and part of the header.
+     - ``fill_rule`` run with coordinates near the screen limits
+     - planned
+
+The runs are those of the top-level testbench. The Murphi models are
+described in the protocol models document. Points found after the review that
+are not yet settled are listed at the end of the specification.

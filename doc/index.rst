@@ -1,0 +1,24 @@
+Limmat-ROP documents
+====================
+
+Limmat-ROP is the raster and output-merge slice of the GPU, hardened flat on
+ASAP7 at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Document
+     - Contents
+   * - ``spec.rst``
+     - the specification: design, pipeline, stall, memories, clocks, floorplan
+       and budgets
+   * - ``interface.rst``
+     - ports, record and field packing, arithmetic, registers, resets and the
+       outcome where requests meet
+   * - ``integration.rst``
+     - what the chip top must provide and keep
+   * - ``design_review.rst``
+     - the review of the plan and the tests that cover its findings
+   * - ``protocol_models.rst``
+     - the Murphi models of the dispatch, return and drain protocol and of the
+       stall pipeline

@@ -1,0 +1,82 @@
+Limmat-ROP integration notes
+============================
+
+``limmat_rop`` is hardened flat as one block with an L-shaped outline. The
+notch in its northeast corner is left for the shader cluster's texture unit,
+and the block puts no rows, power or wires there. Quad dispatch enters on the
+notch's east-facing edge, shaded returns on its north-facing edge, the
+primitive input and AHB on the west edge, and the resolve channel on the
+south edge. The ports and registers are specified in the interface
+specification.
+
+Resets
+------
+
+The shader cluster, the L2 port and the binning unit's output are reset with
+the core domain (``rst_n``), and integration must keep it so. A core reset
+frees every reorder tag and cuts a resolve burst short. A shader cluster that
+kept running could later return a quad under a tag that has been sent again,
+and an L2 port that kept running would wait for the rest of the burst.
+
+After a core reset the block drops every word up to the first ``prim_last``
+and then whole records up to the next bin start. A binning unit that restarts
+with a bin start therefore loses that bin. It can lead with a one-word bin
+end, which the block drops in its place.
+
+The block resends its register set to the core by itself after a core reset.
+Software sees ``STATUS`` bit 0 at 0 until the set has arrived, and a bin start
+waits for it. Nothing needs to be written again. A fabric reset alone returns
+the registers to their reset values without touching the core, which goes on
+with the last set it received. The next register write sends the whole set, so
+software writes every register again after a fabric reset.
+
+Depth plane and discard
+-----------------------
+
+The plane values in a triangle record are in units of half a depth code. The
+depth code is ``clamp(round(2 x plane))``, exactly as the interface
+specification gives it in integer form, so a flat triangle at unorm depth d
+(0 to 1) has ``z0 = round(d x 16777215 x 128)``, and depth 1.0 is
+``z0 = 0x7FFFFF80``. The slopes use the same units per pixel.
+
+Depth is tested and written before shading. A shader that can discard must
+therefore run with depth writes off (``DEPTH_CTRL`` bit 3 at 0). Otherwise a
+discarded quad still hides what is drawn behind it.
+
+Shader cluster and L2
+---------------------
+
+The shader cluster returns every quad it was sent exactly once, discarded
+quads included, in any order. A quad that never returns stops the drain.
+``shd_ready`` is never low out of reset, so the cluster needs no buffer for
+backpressure on returns.
+
+The L2 port takes INCR bursts of 128 beats of 32 bytes, each 4 KB and
+4 KB-aligned, four per bin. The block has no read channel, does not wait for
+write responses, and reports an error response only in ``STATUS`` bit 1.
+
+State written over AHB applies from the first bin start that passes setup
+after the set has crossed, which takes a few tens of nanoseconds. Software
+writes a bin's state before the binning unit sends that bin's start, with the
+crossing time in between. ``STATUS`` does not show the crossing's progress.
+
+IR drop
+-------
+
+The limit on static IR drop is shared between the levels because their drops
+add. The block takes its whole 3% per rail (21 mV at the typical 0.70 V) from
+its M9 supply pins inward. The chip top must budget its own drop from its
+supply to those pins on top of that.
+
+Clocks and hand-off views
+-------------------------
+
+``clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, asynchronous to each other.
+In the shift mode both run at 100 MHz with ``scan_en`` at 1. No port is on a
+divided clock. The 16 scan chains are stitched in layout, and chain 15 is the
+``hclk`` chain.
+
+The hand-off views are the GDS, the LEF abstract, the netlist, the Liberty
+models at SS, TT and FF, the SPEF and the SDC, all built by make. Their file
+names and the clock insertion delay and skew at the ports are listed here once
+the flow has produced and measured them.
