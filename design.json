@@ -54,8 +54,8 @@
   "top": "limmat_rop_tb",
   "files": [
    "tb/rop_model_pkg.sv",
-   "tb/rop_stimulus_pkg.sv",
    "tb/rop_scoreboard_pkg.sv",
+   "tb/rop_stimulus_pkg.sv",
    "tb/rop_tb_ahb.sv",
    "tb/rop_tb_binner.sv",
    "tb/rop_tb_control.sv",
