@@ -18,10 +18,10 @@ frees every reorder tag and cuts a resolve burst short. A shader cluster that
 kept running could later return a quad under a tag that has been sent again,
 and an L2 port that kept running would wait for the rest of the burst.
 
-After a core reset the block drops every word up to the first ``prim_last``
-and then whole records up to the next bin start. A binning unit that restarts
-with a bin start therefore loses that bin. It can lead with a one-word bin
-end, which the block drops in its place.
+After a core reset the block takes the first word as a header and drops whole
+records up to the next bin start, which it draws once the register set has
+arrived. A binning unit that stayed out of reset could be cut in mid-record,
+and its remaining words would then be read as headers.
 
 The block resends its register set to the core by itself after a core reset.
 Software sees ``STATUS`` bit 0 at 0 until the set has arrived, and a bin start

@@ -639,9 +639,9 @@ fabric reset, and the AHB master issues no transfer during it.
        short, and every reorder entry is freed. The core's state copies return
        to the defaults and the core has no state. ``axi_error`` and the stray
        count are cleared. The depth and color buffers keep their content.
-       After the reset, the primitive port takes and drops every word up to and
-       including the first word with ``prim_last``, whatever it holds, and then
-       takes and drops whole records until a bin-start header, which is taken.
+       After the reset, the first word is taken as a header, and the primitive
+       port takes and drops whole records until a bin-start header, which is
+       taken.
        The fabric side resends its whole register set, and that bin start is
        held until the set has arrived. ``shd_ready`` is 1 from the first cycle
        after the reset, and a return in that cycle is a stray.

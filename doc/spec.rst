@@ -371,9 +371,9 @@ sampled by logic that is already out of reset.
 
 A reset of ``clk`` alone abandons the bin in flight, empties the reorder
 buffer and returns the core's state copies to their defaults. After it,
-``rop_prim_in`` drops every word up to and including the first word with
-``prim_last``, since that may be the tail of a cut record, and then drops
-whole records up to the next bin start, which it takes. Resolve thus runs only
+``rop_prim_in`` takes the first word as a header, because the binning unit is
+reset with the core and restarts at a record boundary, and drops whole records
+up to the next bin start, which it takes. Resolve thus runs only
 for a bin whose start was seen since the reset. The fabric side sees the synchronized "core has state" bit at 0 and sends its
 whole register set again, and ``prim_ready`` stays low on a bin-start header
 until that set has arrived. The synchronizer of that bit resets to 1, so a
@@ -672,7 +672,3 @@ The following points are not settled yet.
 
 * The expected whole-run rate lies between the two formulas above. The
   workload run decides it.
-* After a core reset, the seek drops the first record even when the binning
-  unit starts a fresh record. A binning unit reset with the core therefore
-  loses its first bin unless it leads with a one-word record that the seek can
-  consume (a bin end).

@@ -200,6 +200,7 @@ module limmat_rop
 
   logic coarse_push;
   logic [1:0] coarse_kind;
+  logic coarse_first;
   logic [1:0] coarse_tile_x;
   logic [1:0] coarse_tile_y;
   logic [1:0] coarse_x_first;
@@ -209,7 +210,7 @@ module limmat_rop
   logic [2:0][30:0] coarse_edge;
   logic [44:0] coarse_depth;
   logic fine_space;
-  logic fine_idle;
+  logic fine_copy;
   logic [30:0] coef_handle;
   logic [2:0][21:0] coef_edge_dx;
   logic [2:0][23:0] coef_edge_dx3;
@@ -243,6 +244,7 @@ module limmat_rop
     .in_tile_y_max(setup_tile_y_max),
     .coarse_push(coarse_push),
     .coarse_kind(coarse_kind),
+    .coarse_first(coarse_first),
     .coarse_tile_x(coarse_tile_x),
     .coarse_tile_y(coarse_tile_y),
     .coarse_x_first(coarse_x_first),
@@ -252,7 +254,7 @@ module limmat_rop
     .coarse_edge(coarse_edge),
     .coarse_depth(coarse_depth),
     .fine_space(fine_space),
-    .fine_idle(fine_idle),
+    .fine_copy(fine_copy),
     .coef_handle(coef_handle),
     .coef_edge_dx(coef_edge_dx),
     .coef_edge_dx3(coef_edge_dx3),
@@ -272,6 +274,7 @@ module limmat_rop
     .fill_q(fill_q),
     .coarse_push(coarse_push),
     .coarse_kind(coarse_kind),
+    .coarse_first(coarse_first),
     .coarse_tile_x(coarse_tile_x),
     .coarse_tile_y(coarse_tile_y),
     .coarse_x_first(coarse_x_first),
@@ -281,7 +284,7 @@ module limmat_rop
     .coarse_edge(coarse_edge),
     .coarse_depth(coarse_depth),
     .coarse_space(fine_space),
-    .idle(fine_idle),
+    .coef_copy(fine_copy),
     .coef_handle(coef_handle),
     .coef_edge_dx(coef_edge_dx),
     .coef_edge_dx3(coef_edge_dx3),

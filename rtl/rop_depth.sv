@@ -2,8 +2,9 @@
 // A tile's read is issued on one edge, and on the next edge its compare,
 // select and write-back complete, with each of the three slices comparing its
 // own byte of every pixel. A bin start latches the front state and, if it
-// clears, first writes the clear depth into all 256 words. Bin markers and
-// tiles with a visible pixel are pushed in order into the quad queue.
+// clears, then writes the clear depth into all 256 words before the next
+// tile's read. Bin markers and tiles with a visible pixel are pushed in order
+// into the quad queue, each two edges after its issue.
 module rop_depth
   import rop_pkg::*;
 (
@@ -69,7 +70,7 @@ module rop_depth
       compare_q <= 1'b0;
       clear_q <= 1'b0;
     end else begin
-      compare_q <= accept && !clear_start;
+      compare_q <= accept;
       clear_q <= clear_start || (clear_q && !clear_last);
     end
   end
@@ -189,8 +190,11 @@ module rop_depth
   end
 
   // Push to the quad queue
-  assign push = (compare_q && (item_kind_q != KIND_GEOM || pass != 16'd0)) || clear_last;
-  assign vis_load = compare_q || clear_last;
+  // A bin start that clears is pushed on like any other marker and the clear
+  // runs behind it, so the color clear at the drain can start with the depth
+  // clear. Tiles of the new bin are issued only after the clear.
+  assign push = compare_q && (item_kind_q != KIND_GEOM || pass != 16'd0);
+  assign vis_load = compare_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

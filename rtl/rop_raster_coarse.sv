@@ -1,9 +1,9 @@
 // Coarse raster: holds the current triangle in the coefficient register and walks
 // the 16x16 tiles of its bounding box row-major, one per cycle. A tile is rejected
 // when some edge is negative at all of its pixel centres, which we test at the
-// pixel where that edge is largest. The coefficient register also feeds the fine
-// raster's walk and all 16 pixel evaluators, so a new triangle is loaded only
-// once the fine raster holds no tile of the previous one ahead of its evaluators.
+// pixel where that edge is largest. The fine raster copies the coefficient
+// register into its own when it starts on the triangle's first tile, so the
+// next triangle is loaded as soon as that copy is made and the walk is done.
 module rop_raster_coarse
   import rop_pkg::*;
 (
@@ -29,6 +29,7 @@ module rop_raster_coarse
   input  logic [3:0] in_tile_y_max,
   output logic coarse_push,
   output logic [1:0] coarse_kind,
+  output logic coarse_first,
   output logic [1:0] coarse_tile_x,
   output logic [1:0] coarse_tile_y,
   output logic [1:0] coarse_x_first,
@@ -38,7 +39,7 @@ module rop_raster_coarse
   output logic [2:0][30:0] coarse_edge,
   output logic [44:0] coarse_depth,
   input  logic fine_space,
-  input  logic fine_idle,
+  input  logic fine_copy,
   output logic [30:0] coef_handle,
   output logic [2:0][21:0] coef_edge_dx,
   output logic [2:0][23:0] coef_edge_dx3,
@@ -117,6 +118,10 @@ module rop_raster_coarse
   logic c1_leave;
   logic c1_valid_next;
   logic gclk_c1;
+
+  logic pushed_q;
+  logic copy_wait_q;
+  logic copy_wait_next;
 
   assign advance = !stall_q && !fill_q;
 
@@ -228,15 +233,29 @@ module rop_raster_coarse
   assign coarse_push = c1_valid_q && advance && !reject && fine_space;
   assign c1_valid_next = issue || (c1_valid_q && !c1_leave);
 
-  // The ready is registered: the next item is taken only when the walk, the
-  // tile stage and the fine raster up to its evaluators are all empty.
+  // Copy to the fine raster
+  // The first tile pushed of a triangle is marked, and the register then
+  // waits until the fine raster has copied it. A triangle whose tiles are all
+  // rejected, and a marker, need no copy.
+  assign coarse_first = !pushed_q && c1_kind_q == KIND_GEOM;
+  assign copy_wait_next = (copy_wait_q || (coarse_push && coarse_first)) && !fine_copy;
+
+  // The ready is registered: the next item is taken only when the walk and
+  // the tile stage are empty and no copy is outstanding.
   always_ff @(posedge clk) begin
     if (rst) begin
       c1_valid_q <= 1'b0;
+      pushed_q <= 1'b0;
+      copy_wait_q <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       c1_valid_q <= c1_valid_next;
-      in_ready <= !active_next && !c1_valid_next && fine_idle && !coarse_push;
+      if (take)
+        pushed_q <= 1'b0;
+      else if (coarse_push)
+        pushed_q <= 1'b1;
+      copy_wait_q <= copy_wait_next;
+      in_ready <= !active_next && !c1_valid_next && !copy_wait_next;
     end
   end
 

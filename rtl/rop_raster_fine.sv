@@ -3,7 +3,10 @@
 // tiles wait in a two-entry queue. The tile's values at its pixel (0,0) and then
 // at the start of each of its rows are registered, so each evaluator only adds
 // its column step. Only tiles with a covered pixel are sent to depth. Bin
-// markers pass through in order.
+// markers pass through in order. The walk, the row stage and the evaluators
+// take their steps from a copy of the coarse raster's coefficients, loaded
+// when the first tile of a triangle reaches the walk, so the coarse raster
+// can go on with the next triangle meanwhile.
 module rop_raster_fine
   import rop_pkg::*;
 (
@@ -14,6 +17,7 @@ module rop_raster_fine
   input  logic fill_q,
   input  logic coarse_push,
   input  logic [1:0] coarse_kind,
+  input  logic coarse_first,
   input  logic [1:0] coarse_tile_x,
   input  logic [1:0] coarse_tile_y,
   input  logic [1:0] coarse_x_first,
@@ -23,7 +27,7 @@ module rop_raster_fine
   input  logic [2:0][30:0] coarse_edge,
   input  logic [44:0] coarse_depth,
   output logic coarse_space,
-  output logic idle,
+  output logic coef_copy,
   input  logic [30:0] coef_handle,
   input  logic [2:0][21:0] coef_edge_dx,
   input  logic [2:0][23:0] coef_edge_dx3,
@@ -40,6 +44,7 @@ module rop_raster_fine
 
   typedef struct packed {
     logic [1:0] kind;
+    logic first;
     logic [1:0] tile_x;
     logic [1:0] tile_y;
     logic [1:0] x_first;
@@ -75,7 +80,28 @@ module rop_raster_fine
     return step;
   endfunction
 
-  logic advance;
+  logic go;
+  logic out_free;
+  logic f2_free;
+  logic row_free;
+  logic f1_free;
+  logic f1_advance;
+  logic row_advance;
+  logic f2_advance;
+
+  // Coefficient copy
+  logic [30:0] handle_q;
+  logic [2:0][21:0] edge_dx_q;
+  logic [2:0][23:0] edge_dx3_q;
+  logic [2:0][21:0] edge_dy_q;
+  logic [2:0][23:0] edge_dy3_q;
+  logic [35:0] depth_dx_q;
+  logic [37:0] depth_dx3_q;
+  logic [35:0] depth_dy_q;
+  logic [37:0] depth_dy3_q;
+  logic copied_q;
+  logic copy_due;
+  logic gclk_coef;
 
   coarse_tile_t queue0_q;
   coarse_tile_t queue1_q;
@@ -147,8 +173,18 @@ module rop_raster_fine
   logic gclk_out;
   logic gclk_bin;
 
-  // Every stage holds on the stall, the queue level and depth's ready
-  assign advance = !stall_q && !fill_q && (!tile_valid_q || tile_ready);
+  // Stage advance
+  // Every stage holds on the stall and the queue level. Otherwise a stage
+  // moves on when its content leaves, so a tile with no covered pixel in the
+  // evaluators is dropped while depth is busy and the walk keeps going.
+  assign go = !stall_q && !fill_q;
+  assign out_free = !tile_valid_q || tile_ready;
+  assign f2_free = !f2_valid_q || !emit || out_free;
+  assign row_free = !row_valid_q || f2_free;
+  assign f1_free = !f1_valid_q || row_free;
+  assign f1_advance = go && f1_free;
+  assign row_advance = go && row_free;
+  assign f2_advance = go && f2_free;
 
   // Queue of accepted coarse tiles
   assign head = queue_read_q ? queue1_q : queue0_q;
@@ -169,7 +205,7 @@ module rop_raster_fine
     .gclk(gclk_queue1)
   );
 
-  assign incoming = '{kind: coarse_kind, tile_x: coarse_tile_x, tile_y: coarse_tile_y,
+  assign incoming = '{kind: coarse_kind, first: coarse_first, tile_x: coarse_tile_x, tile_y: coarse_tile_y,
                       x_first: coarse_x_first, x_last: coarse_x_last, y_first: coarse_y_first,
                       y_last: coarse_y_last, edge_value: coarse_edge, depth: coarse_depth};
 
@@ -189,7 +225,6 @@ module rop_raster_fine
       queue_read_q <= 1'b0;
       queue_count_q <= 2'd0;
       coarse_space <= 1'b0;
-      idle <= 1'b1;
     end else begin
       if (coarse_push)
         queue_write_q <= !queue_write_q;
@@ -197,8 +232,43 @@ module rop_raster_fine
         queue_read_q <= !queue_read_q;
       queue_count_q <= queue_count_next;
       coarse_space <= queue_count_next != 2'd2;
-      idle <= queue_count_next == 2'd0 && !f1_valid_next && !row_valid_next;
     end
+  end
+
+  // Coefficient copy
+  // A triangle's first tile waits at the head until the previous triangle's
+  // last tile has left the walk stage and, at the latest on the same edge,
+  // the row stage. The evaluators take the old steps on that edge, and the
+  // walk starts on the next one.
+  assign copy_due = head_valid && head.first && !copied_q;
+  assign coef_copy = go && copy_due && !f1_valid_q && (!row_valid_q || f2_free);
+
+  rop_clock_gate u_gate_coef (
+    .clk(clk),
+    .en(coef_copy),
+    .test_en(scan_en),
+    .gclk(gclk_coef)
+  );
+
+  always_ff @(posedge gclk_coef) begin
+    handle_q <= coef_handle;
+    edge_dx_q <= coef_edge_dx;
+    edge_dx3_q <= coef_edge_dx3;
+    edge_dy_q <= coef_edge_dy;
+    edge_dy3_q <= coef_edge_dy3;
+    depth_dx_q <= coef_depth_dx;
+    depth_dx3_q <= coef_depth_dx3;
+    depth_dy_q <= coef_depth_dy;
+    depth_dy3_q <= coef_depth_dy3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      copied_q <= 1'b0;
+    else if (coef_copy)
+      copied_q <= 1'b1;
+    else if (pop)
+      copied_q <= 1'b0;
   end
 
   // Walk of the 4x4 tiles within the head entry
@@ -207,7 +277,7 @@ module rop_raster_fine
   assign last_x = fine_x == head.x_last;
   assign last_y = fine_y == head.y_last;
   assign head_marker = head.kind != KIND_GEOM;
-  assign f1_load = advance && head_valid;
+  assign f1_load = f1_advance && head_valid && !copy_due;
   assign pop = f1_load && (head_marker || (last_x && last_y));
 
   always_ff @(posedge clk) begin
@@ -225,14 +295,14 @@ module rop_raster_fine
   // Tile base values; a marker has its walk at (0,0), so its payload passes unchanged
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      f1_edge_next[k] = head.edge_value[k] + edge_step(fine_x, coef_edge_dx[k], coef_edge_dx3[k])
-                        + edge_step(fine_y, coef_edge_dy[k], coef_edge_dy3[k]);
+      f1_edge_next[k] = head.edge_value[k] + edge_step(fine_x, edge_dx_q[k], edge_dx3_q[k])
+                        + edge_step(fine_y, edge_dy_q[k], edge_dy3_q[k]);
     end
   end
 
-  assign f1_depth_next = head.depth + depth_step(fine_x, coef_depth_dx, coef_depth_dx3)
-                         + depth_step(fine_y, coef_depth_dy, coef_depth_dy3);
-  assign f1_valid_next = advance ? head_valid : f1_valid_q;
+  assign f1_depth_next = head.depth + depth_step(fine_x, depth_dx_q, depth_dx3_q)
+                         + depth_step(fine_y, depth_dy_q, depth_dy3_q);
+  assign f1_valid_next = f1_advance ? head_valid && !copy_due : f1_valid_q;
 
   rop_clock_gate u_gate_f1 (
     .clk(clk),
@@ -243,7 +313,7 @@ module rop_raster_fine
 
   always_ff @(posedge gclk_f1) begin
     f1_kind_q <= head.kind;
-    f1_handle_q <= coef_handle;
+    f1_handle_q <= handle_q;
     f1_tile_x_q <= {head.tile_x, fine_x};
     f1_tile_y_q <= {head.tile_y, fine_y};
     f1_edge_q <= f1_edge_next;
@@ -282,8 +352,8 @@ module rop_raster_fine
     return step;
   endfunction
 
-  assign row_load = advance && f1_valid_q;
-  assign row_valid_next = advance ? f1_valid_q : row_valid_q;
+  assign row_load = row_advance && f1_valid_q;
+  assign row_valid_next = row_advance ? f1_valid_q : row_valid_q;
 
   rop_clock_gate u_gate_row (
     .clk(clk),
@@ -299,9 +369,9 @@ module rop_raster_fine
     row_tile_y_q <= f1_tile_y_q;
     for (int r = 0; r < 4; r++) begin
       for (int k = 0; k < 3; k++) begin
-        row_edge_q[r][k] <= f1_edge_q[k] + row_edge_step(r, coef_edge_dy[k], coef_edge_dy3[k]);
+        row_edge_q[r][k] <= f1_edge_q[k] + row_edge_step(r, edge_dy_q[k], edge_dy3_q[k]);
       end
-      row_depth_q[r] <= f1_depth_q + row_depth_step(r, coef_depth_dy, coef_depth_dy3);
+      row_depth_q[r] <= f1_depth_q + row_depth_step(r, depth_dy_q, depth_dy3_q);
     end
   end
 
@@ -313,7 +383,7 @@ module rop_raster_fine
   end
 
   // Pixel evaluators, pixel p = 4*row + col
-  assign f2_load = advance && row_valid_q;
+  assign f2_load = f2_advance && row_valid_q;
 
   for (genvar p = 0; p < 16; p++) begin : g_pixel
     rop_pixel_eval #(
@@ -324,10 +394,10 @@ module rop_raster_fine
       .advance(f2_load),
       .row_edge(row_edge_q[p / 4]),
       .row_depth(row_depth_q[p / 4]),
-      .edge_dx(coef_edge_dx),
-      .edge_dx3(coef_edge_dx3),
-      .depth_dx(coef_depth_dx),
-      .depth_dx3(coef_depth_dx3),
+      .edge_dx(edge_dx_q),
+      .edge_dx3(edge_dx3_q),
+      .depth_dx(depth_dx_q),
+      .depth_dx3(depth_dx3_q),
       .covered(covered[p]),
       .depth(depth[p])
     );
@@ -352,14 +422,14 @@ module rop_raster_fine
   always_ff @(posedge clk) begin
     if (rst)
       f2_valid_q <= 1'b0;
-    else if (advance)
+    else if (f2_advance)
       f2_valid_q <= row_valid_q;
   end
 
   // Output register toward depth
   assign f2_marker = f2_kind_q != KIND_GEOM;
   assign emit = f2_valid_q && (f2_marker || (|covered));
-  assign out_load = advance && emit;
+  assign out_load = go && out_free && emit;
   assign bin_load = out_load && f2_kind_q == KIND_BIN_START;
 
   rop_clock_gate u_gate_bin (
@@ -400,10 +470,8 @@ module rop_raster_fine
   always_ff @(posedge clk) begin
     if (rst)
       tile_valid_q <= 1'b0;
-    else if (advance)
+    else if (go && out_free)
       tile_valid_q <= emit;
-    else if (tile_ready)
-      tile_valid_q <= 1'b0;
   end
 
   assign tile_valid = tile_valid_q;
