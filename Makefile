@@ -21,6 +21,7 @@ $(HASH_DIR)/%.sha: % FORCE
 
 include tools/tools.mk
 include model/Makefile.inc
+include tools/xcheck.mk
 
 # Synthesis
 SYNTH_INPUTS := $(SYNTH_FILES) $(SDC_FILES) tools/synth.tcl scripts/netlist_report.py
@@ -44,7 +45,8 @@ $(BUILD)/synth.v.sha: $(BUILD)/synth.stamp
 
 # Layout stages, each reading the database of the stage before
 LAYOUT_LIBRARY := flow/lib.tcl flow/settings.tcl
-STAGES := 1_floorplan 2_macros 3_taps 4_pdn 5_pins 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
+STAGES := 1_floorplan 2_macros 3_taps 4_pdn 5_pins 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
+  10_cts 11_cts_repair 12_global_route 13_fill 14_detail_route 15_final
 stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 previous = $(if $(filter 1_floorplan,$(1)),$(BUILD)/synth.v.sha,$(BUILD)/$(word $(words $(call before,$(1),$(STAGES))),$(STAGES)).odb.sha)
 before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call before,$(1),$(wordlist 2,99,$(2))))
@@ -52,6 +54,11 @@ before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call before,
 # Stages that time the design also read the constraints.
 TIMED_7_global_place := $(SDC_FILES)
 TIMED_9_detail_place := $(SDC_FILES)
+TIMED_10_cts := $(SDC_FILES)
+TIMED_11_cts_repair := $(SDC_FILES)
+TIMED_12_global_route := $(SDC_FILES)
+TIMED_14_detail_route := $(SDC_FILES)
+TIMED_15_final := $(SDC_FILES)
 
 define layout_stage
 $(BUILD)/$(1).stamp: $(call hash,$(call stage_script,$(1)) $(LAYOUT_LIBRARY) $(SETTINGS_INPUTS) $(TIMED_$(1))) $(call previous,$(1))
@@ -80,6 +87,17 @@ $(BUILD)/placed_cells.stamp: $(BUILD)/9_detail_place.odb.sha $(call hash,scripts
 	  --limits signoff/$(TOP).limits.toml --report $(REPORTS_DIR)/9_cells.txt
 	@touch $@
 
+# GDS of the final DEF, with the cells' layouts from the kit; the SRAM macros have no layout and
+# stay empty cells
+GDS_ALLOW_EMPTY := ^fake(ram|regfile)_
+$(BUILD)/15_final.gds: $(BUILD)/15_final.odb.sha $(call hash,flow/gds.py $(SETTINGS_INPUTS))
+	GDS_DEF=$(BUILD)/15_final.def GDS_OUT=$@ GDS_FILES="$(GDS_FILES)" KLAYOUT_TECH=$(KLAYOUT_TECH) \
+	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(PYTHON_EXE) flow/gds.py > $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/gds.log
+
+gds: $(BUILD)/15_final.gds
+
 # Early sign-off on the placed database
 early: $(BUILD)/9_detail_place.odb.sha
 	signoff run signoff/$(TOP).toml --early $(BUILD)/9_detail_place.def
@@ -103,13 +121,13 @@ test-netlist-report:
 # Equivalence of the placed netlist against the RTL
 equiv: $(BUILD)/equiv.stamp
 
-# Testbench through sign-off, and the protocol models (outside CI)
+# Testbench, coverage and mutants through sign-off; the protocol models run outside CI
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 # CI: the bench, the flow through placement, equivalence, early sign-off, the floorplan check and the
 # tests of the own checks, each run even when one before it failed, with a count at the end
-CI_STEPS := tool-versions bench place equiv early check-floorplan test-check-floorplan test-flow-checks test-netlist-report
+CI_STEPS := tool-versions bench xcheck test-xcheck place equiv early check-floorplan test-check-floorplan test-flow-checks test-netlist-report
 
 flow-ci: place equiv early check-floorplan test-check-floorplan test-flow-checks test-netlist-report
 
@@ -125,11 +143,93 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Sign-off: the command on the final layout, then the project's own checks of what it does not
+# measure. Every step runs even when one before it failed, and the count comes at the end.
+SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_STEPS := signoff-run scan-shift check-final-floorplan check-clocks final-cells xcheck-final
+
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then passed=$$((passed + 1)); result=pass; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAIL; fi; \
+	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run: $(BUILD)/15_final.gds $(BUILD)/synth.v.sha
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+
+# Scan shift through every chain of the final netlist, and its own test on a netlist with one chain
+# whose second flop never shifts
+scan-shift: $(BUILD)/15_final.odb.sha
+	$(PYTHON_EXE) scripts/scan_shift.py $(BUILD)/15_final.v --work $(BUILD)/scan_shift $(SLOW_LIB_FILES) \
+	  > $(LOG_DIR)/scan_shift.log 2>&1; status=$$?; grep -E '^(chain|FAULT|MISMATCH|checked|SCAN)' $(LOG_DIR)/scan_shift.log; exit $$status
+
+test-scan-shift:
+	@mkdir -p $(LOG_DIR)
+	@$(PYTHON_EXE) scripts/scan_shift.py tests/cases/scan_stuck_chain.v --work $(BUILD)/scan_shift_test \
+	  $(SLOW_LIB_FILES) > $(LOG_DIR)/scan_shift_test.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^MISMATCH chain 3 ' $(LOG_DIR)/scan_shift_test.log \
+	  && ! grep -q '^MISMATCH chain [^3] ' $(LOG_DIR)/scan_shift_test.log; then \
+	  echo "scan shift on tests/cases/scan_stuck_chain.v: fails on chain 3 alone, as it should"; \
+	else echo "scan shift on tests/cases/scan_stuck_chain.v: exit $$status, without the failure of chain 3 alone"; \
+	  tail -20 $(LOG_DIR)/scan_shift_test.log; exit 1; fi
+
+# Utilization over the L, floorplan and chains on the final database, and the utilization check's own
+# test on a floorplan report whose starting utilization is over the target
+check-final-floorplan: $(BUILD)/15_final.odb.sha
+	@CHECK_DB=$(BUILD)/15_final.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(LOG_DIR)/check_final_floorplan.log 2>&1; \
+	  status=$$?; sed -n '/^check /,$$p' $(LOG_DIR)/check_final_floorplan.log; exit $$status
+
+test-check-utilization: $(BUILD)/15_final.odb.sha
+	@CHECK_DB=$(BUILD)/15_final.odb REPORTS_DIR=tests/cases/over_utilized $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(LOG_DIR)/check_utilization_test.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^check utilization FAIL.*starting utilization 58.0% over 52%' $(LOG_DIR)/check_utilization_test.log; then \
+	  echo "utilization check on tests/cases/over_utilized: fails as it should"; \
+	else echo "utilization check on tests/cases/over_utilized: exit $$status, without the utilization failure"; \
+	  sed -n '/^check /,$$p' $(LOG_DIR)/check_utilization_test.log; exit 1; fi
+
+# Clock skew and insertion delay per clock at both corners, and the check's own test on a layout whose
+# clock root buffer was moved to the far corner of the die
+check-clocks: $(BUILD)/15_final.odb.sha
+	@CHECK_DB=$(BUILD)/15_final.odb $(PNR_RUN) scripts/check_clocks.tcl > $(LOG_DIR)/check_clocks.log 2>&1; \
+	  status=$$?; grep '^check ' $(LOG_DIR)/check_clocks.log; exit $$status
+
+test-check-clocks: $(BUILD)/15_final.odb.sha
+	@CHECK_DB=$(BUILD)/15_final.odb CHECK_UPDATE=tests/cases/clock_root_far.def $(PNR_RUN) scripts/check_clocks.tcl \
+	  > $(LOG_DIR)/check_clocks_test.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^check clock_clk_slow FAIL.*insertion' $(LOG_DIR)/check_clocks_test.log; then \
+	  echo "clock check on tests/cases/clock_root_far.def: fails on the insertion delay of clk, as it should"; \
+	else echo "clock check on tests/cases/clock_root_far.def: exit $$status, without the insertion failure"; \
+	  grep '^check \|rror' $(LOG_DIR)/check_clocks_test.log; exit 1; fi
+
+# SLVT share and cell rules on the final netlist (the rules' own test is test-netlist-report)
+final-cells: $(BUILD)/15_final.odb.sha
+	python3 scripts/netlist_report.py $(BUILD)/15_final.v --top $(TOP) --package rtl/rop_pkg.sv \
+	  --limits signoff/$(TOP).limits.toml --report $(REPORTS_DIR)/15_cells.txt
+	@grep -E '^(cells|slvt|lvt|rvt)' $(REPORTS_DIR)/15_cells.txt
+
+# Four-state check after reset: the hook runs XCHECK_RUN, here on the RTL and the final netlist, and
+# fails while XCHECK_RUN is empty.
+xcheck:
+	@if [ -z '$(XCHECK_RUN)' ]; then echo "xcheck: the four-state check after reset is not in place"; exit 1; fi
+	$(XCHECK_RUN)
+
+xcheck-final: $(BUILD)/15_final.odb.sha
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck NETLIST=$(BUILD)/15_final.v
+
+# Tests of the sign-off scripts, each on its bad input
+test-signoff-checks: test-scan-shift test-check-utilization test-check-clocks test-netlist-report
+
 clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: FORCE synth floorplan place early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model flow-ci ci clean-flow
+.PHONY: FORCE synth floorplan place gds signoff signoff-run scan-shift test-scan-shift check-final-floorplan test-check-utilization check-clocks test-check-clocks final-cells xcheck xcheck-final test-signoff-checks early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model flow-ci ci clean-flow
 .DELETE_ON_ERROR:
 
 print-%:

@@ -77,7 +77,8 @@
    "+test=depth",
    "+test=blend",
    "+test=fill_rule",
-   "+test=state_change"
+   "+test=state_change",
+   "+test=protocol"
   ]
  },
  "spec": "doc/spec.rst",

@@ -3,9 +3,14 @@ include = "signoff/limmat_rop.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's build folder; make passes its own
+[vars]
+build = "build/limmat_rop"
+
 [files]
-synth = "build/limmat_rop/synth.v"
-def = "build/limmat_rop/9_detail_place.def"
+synth = "$build/synth.v"
+def = "$build/15_final.def"
+gds = "$build/15_final.gds"
 
 # Modes
 [[mode]]
@@ -35,3 +40,38 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 # Power
 [power]
 workload = "test=workload"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw core reset feeds only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizer is left out of the scan chains, so shift keeps the functional structure"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_state_cdc.req", "u_state_cdc.ack", "u_state_cdc.state_valid", "u_state_cdc.stray_gray", "u_resolve.axi_error"]
+reason = "handshake request and acknowledge, status bits and the Gray-coded stray count, each bit into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_state_cdc.held"]
+to = ["u_state_cdc.pending"]
+reason = "held word: the pending copy loads only on the synchronized request, and the word is unchanged from before the request rises until the acknowledge returns"
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY both do not, so only htrans[1] decides"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "ahb_hresp", "ahb_hreadyout"]
+reason = "every burst is 128 beats, and the register slave never waits or errs"

@@ -28,6 +28,18 @@ package rop_scoreboard_pkg;
   int prim_gap_pct = 0;
   bit resolve_rate_check = 0;
   int error_bursts = 0;
+  int wready_hold_beat = -1;
+  bit disp_pattern [$];
+  int reverse_batch = 0;
+  bit resume_check = 0;
+
+  // Holds of disp_ready: low for `cycles` once `after` quads have been sent
+  typedef struct {
+    longint after;
+    int cycles;
+  } disp_hold_t;
+
+  disp_hold_t disp_holds [$];
 
   // Fault injection, to see the checks fire
   string inject = "";
@@ -104,6 +116,24 @@ package rop_scoreboard_pkg;
   longint bin_resolve_start [int];
   int beats_in_bin = 0;
   int burst_index = 0;
+  longint bin_dispatched [int];
+  int bin_first_tag [int];
+  longint last_dispatch_cycle = 0;
+
+  // Tags of marker entries, with the number of quads sent before each
+  typedef struct {
+    int tag;
+    longint quads_before;
+  } marker_entry_t;
+
+  marker_entry_t marker_entries [$];
+
+  // Protocol cases seen
+  int resume_checks = 0;
+  int wrap_batches = 0;
+  int marker_strays = 0;
+  int held_strays = 0;
+  int returned_strays = 0;
 
   class scoreboard;
 
@@ -180,6 +210,7 @@ package rop_scoreboard_pkg;
       prim_words.delete();
       markers_pending = 0;
       last_tag = -1;
+      marker_entries.delete();
       beats_in_bin = 0;
       burst_index = 0;
       model.reset();
@@ -222,6 +253,24 @@ package rop_scoreboard_pkg;
       for (int i = 0; i < 3; i++)
         send_word({$urandom, $urandom}, i == 2);
       send_word({header[63:2], KIND_GEOM}, 1);
+    endfunction
+
+    // Dropped records whose later words form valid records: a kind-3
+    // header, a marker header that is not last and a triangle with a fourth
+    // data word each hide a bin end or a triangle behind one skipped word
+    static function void send_hidden_records(triangle_t t);
+      send_word((junk() << 2) | 64'd3, 0);
+      send_word(junk(), 0);
+      send_word(bin_end_word() | (junk() << 2), 1);
+      send_word((bin_start_word(int'($urandom_range(63, 0)), int'($urandom_range(63, 0)), 1) | (junk() << 15)), 0);
+      send_word(junk(), 0);
+      send_word(triangle_word(t, 0) | (junk() << 39), 0);
+      for (int i = 1; i < 4; i++)
+        send_word(triangle_word(t, i), i == 3);
+      for (int i = 0; i < 4; i++)
+        send_word(triangle_word(t, i), 0);
+      send_word(junk(), 0);
+      send_word(bin_end_word() | (junk() << 2), 1);
     endfunction
 
     static function void send_bin_start(int bin_x, int bin_y, bit clear);
@@ -295,8 +344,19 @@ package rop_scoreboard_pkg;
         if (tag != expected_tag)
           fail($sformatf("quad of handle %h sent with tag %0d, expected %0d (last tag %0d)",
                          quad.handle, tag, expected_tag, last_tag));
+        if (!group.started)
+          for (int m = 1; m <= group.markers_before; m++)
+            marker_entries.push_back('{(last_tag + m) % 128, quads_dispatched - 1});
+        while (marker_entries.size() > 16)
+          void'(marker_entries.pop_front());
       end
       last_tag = tag;
+      last_dispatch_cycle = cycle;
+      if (!bin_dispatched.exists(bin)) begin
+        bin_dispatched[bin] = 0;
+        bin_first_tag[bin] = tag;
+      end
+      bin_dispatched[bin]++;
       group.started = 1;
       if (!group.count.exists(quad)) begin
         int found;
@@ -412,6 +472,10 @@ package rop_scoreboard_pkg;
 
   function automatic void send_malformed();
     scoreboard::send_malformed();
+  endfunction
+
+  function automatic void send_hidden_records(triangle_t t);
+    scoreboard::send_hidden_records(t);
   endfunction
 
   function automatic void send_bin_start(int bin_x, int bin_y, bit clear);

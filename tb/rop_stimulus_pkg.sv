@@ -175,6 +175,18 @@ package rop_stimulus_pkg;
       send_bin_end();
     endfunction
 
+    // Flat squares of one tile each: one at the stored depth and one at
+    // every single-bit change of it, in tile rows 0 and 2
+    static function void one_bit_tiles(int bin_x, int bin_y, logic [23:0] stored);
+      triangle_t drawn [$];
+      logic [23:0] code;
+      for (int k = 0; k <= 24; k++) begin
+        code = k == 24 ? stored : stored ^ (24'd1 << k);
+        mesh(64 * bin_x + 4 * (k % 16), 64 * bin_y + 8 * (k / 16), 4, 4, 1, 1, 0, 1, longint'(code), 0, 0,
+             SHADE_OPAQUE, 0, drawn);
+      end
+    endfunction
+
     // Model check of the fill rule: every pixel of the rectangle is covered
     // by exactly one of the triangles
     static function void check_tiling(triangle_t drawn [$], int left, int top, int width, int height);
@@ -265,6 +277,10 @@ package rop_stimulus_pkg;
 
   function automatic void traffic_bin(int bx, int by, int triangles = 15);
     scene::traffic_bin(bx, by, triangles);
+  endfunction
+
+  function automatic void one_bit_tiles(int bin_x, int bin_y, logic [23:0] stored);
+    scene::one_bit_tiles(bin_x, bin_y, stored);
   endfunction
 
   function automatic void check_tiling(triangle_t drawn [$], int left, int top, int width, int height);

@@ -167,6 +167,7 @@ module rop_tb_control (
     longint quads;
     longint cycles;
     longint start;
+    longint rate;
     quads = 0;
     cycles = 0;
     foreach (bin_blended[bin]) begin
@@ -181,7 +182,11 @@ module rop_tb_control (
                      bin_resolve_start[bin]));
     end
     if (test == "workload") begin
-      $display("FIGURE bin_quads_per_kcycle %0d", cycles == 0 ? 0 : (1000 * quads) / cycles);
+      rate = cycles == 0 ? 0 : (1000 * quads) / cycles;
+      $display("FIGURE bin_quads_per_kcycle %0d", rate);
+      if (rate < 225 * BLEND_LANES)
+        fail($sformatf("in-bin rate %0d quads per 1000 cycles, below %0d (90%% of the peak of %0d lanes)",
+                       rate, 225 * BLEND_LANES, BLEND_LANES));
       // Whole-run rate: from the first primitive word to the last resolve beat
       $display("FIGURE run_quads_per_kcycle %0d",
                (1000 * blended_returns) / (last_beat_cycle - first_word_cycle + 1));
@@ -223,6 +228,7 @@ module rop_tb_control (
       "depth": limmat_rop_tb.u_draw.depth();
       "blend": limmat_rop_tb.u_draw.blend();
       "fill_rule": limmat_rop_tb.u_draw.fill_rule();
+      "protocol": limmat_rop_tb.u_draw.protocol();
       "state_change": limmat_rop_tb.u_state.state_change();
       "core_reset": limmat_rop_tb.u_state.core_reset();
       "fabric_reset": limmat_rop_tb.u_state.fabric_reset();

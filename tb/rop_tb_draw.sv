@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Drawing runs: workload, backpressure, depth, blend and fill rule
+// Drawing runs: workload, backpressure, depth, blend, fill rule and protocol cases
 module rop_tb_draw;
 
   import rop_pkg::*;
@@ -67,6 +67,7 @@ module rop_tb_draw;
                                             random_between(1000000, 15000000), 20000,
                                             new_handle(3'($urandom_range(2, 0))))));
       send_malformed();
+      send_hidden_records(random_triangle(bx[n], by[n], 30, 0, 0, new_handle(SHADE_OPAQUE)));
       bin_layer(bx[n], by[n], cells[$urandom_range(2, 0)], 8000000, 3000, SHADE_RANDOM);
       send_bin_end();
     end
@@ -101,7 +102,17 @@ module rop_tb_draw;
     send_bin_end();
   endtask
 
+  // One bin of planes one bit away from the stored depth
+  task automatic one_bit_bin(int bx, int by, logic [2:0] func, logic [23:0] stored);
+    limmat_rop_tb.u_control.wait_bin_started();
+    set_state(func, 1, FACTOR_ONE, FACTOR_ZERO, $urandom, stored, {$urandom, 14'h0});
+    send_bin_start(bx, by, 1);
+    one_bit_tiles(bx, by, stored);
+    send_bin_end();
+  endtask
+
   task automatic depth();
+    logic [23:0] stored [2];
     logic [2:0] funcs [$];
     bit writes [$];
     logic [23:0] clear_depths [$];
@@ -152,6 +163,14 @@ module rop_tb_draw;
     void'(send_triangle(make_triangle(-65536, 65535, 65535, 62600, 63900, 62550, -64'sd2000000000,
                                       379500, -256000, new_handle(SHADE_RANDOM))));
     send_bin_end();
+
+    // Every bit of every byte one above and one below the stored depth,
+    // under the compares that tell equal from less and from greater
+    stored = '{24'h55_5555, 24'hAA_AAAA};
+    funcs = '{CMP_EQUAL, CMP_NOTEQUAL, CMP_LEQUAL, CMP_GEQUAL, CMP_LESS, CMP_GREATER};
+    foreach (stored[v])
+      foreach (funcs[f])
+        one_bit_bin(40 + 6 * v + f, 50, funcs[f], stored[v]);
   endtask
 
   // Every factor pair; odd pairs use discarding shaders with depth writes off
@@ -208,6 +227,7 @@ module rop_tb_draw;
     mesh(320, 576, 64, 64, 8, 8, 40, 1, 5000000, 0, 0, SHADE_FLAT, 0, drawn);
     check_tiling(drawn, 320, 576, 64, 64);
     send_malformed();
+    send_hidden_records(random_triangle(5, 9, 30, 0, 0, new_handle(SHADE_OPAQUE)));
     drawn.delete();
     mesh(320, 576, 64, 64, 16, 16, 24, 8, 5000000, 0, 0, SHADE_FLAT, 0, drawn);
     check_tiling(drawn, 320, 576, 64, 64);
@@ -309,6 +329,112 @@ module rop_tb_draw;
     y = '{65535, -65536, 65535};
     send_shuffled(x, y, 4000000, 0, 0, 0, 0, new_handle(SHADE_FLAT), drawn);
     send_bin_end();
+  endtask
+
+  // Cases from the protocol models: returns for tags never allocated, the
+  // reorder buffer filled behind a held resolve, the quad queue at its mark,
+  // one-cycle dips, recovery after long holds, and returns in reverse order
+  // across the tag wrap with bin markers between the quads
+  task automatic protocol();
+    int first_bin;
+    int second_bin;
+    int marker;
+    longint held;
+    longint start;
+    shade_latency_min = 2;
+    shade_latency_max = 6;
+    set_state(CMP_ALWAYS, 1, FACTOR_SRC_ALPHA, FACTOR_INV_SRC_ALPHA, 32'h2040_6080, 24'hFF_FFFF, 32'h6000_0000);
+
+    // Tags never allocated
+    stray_tags = '{0, 64, 127};
+    while (stray_tags.size() != 0)
+      @(posedge limmat_rop_tb.clk);
+
+    // Reorder buffer full. With wready low the first bin's resolve holds the
+    // drain at the second bin's start, and the buffer fills with quads that
+    // return within a few cycles. The drain may take a few entries out of the
+    // buffer before it stops, so only the lower bound is checked here; an
+    // allocation into a full buffer shows in the images.
+    wready_hold_beat = 0;
+    send_bin_start(24, 30, 1);
+    first_bin = current_bin;
+    bin_layer(24, 30, 2, 8000000, 0, SHADE_RANDOM);
+    send_bin_end();
+    send_bin_start(25, 30, 1);
+    second_bin = current_bin;
+    bin_layer(25, 30, 1, 8000000, 0, SHADE_RANDOM);
+    bin_layer(25, 30, 2, 7000000, 0, SHADE_RANDOM);
+    send_bin_end();
+    start = cycle;
+    while (!(bin_dispatched.exists(second_bin) && cycle - last_dispatch_cycle > 400 && outstanding_count == 0)) begin
+      @(posedge limmat_rop_tb.clk);
+      if (cycle - start > 50000) begin
+        fail("bench: the second bin never stopped behind the held resolve");
+        break;
+      end
+    end
+    held = bin_dispatched.exists(second_bin) ? bin_dispatched[second_bin] : 0;
+    note($sformatf("%0d quads of bin %0d sent behind the held resolve of bin %0d", held, second_bin, first_bin));
+    if (held + 1 < 128)
+      fail($sformatf("reorder buffer stopped at %0d entries behind a held resolve, short of its 128", held + 1));
+    if (groups.size() == 0)
+      fail("bench: the resolve did not hold the second bin");
+
+    // Strays while the buffer is full: the second bin's start marker, the
+    // first bin's end marker, and the oldest and newest quads, returned and
+    // waiting at the drain
+    marker = (bin_first_tag[second_bin] + 127) % 128;
+    stray_tags = '{marker, (marker + 127) % 128, bin_first_tag[second_bin], last_tag};
+    while (stray_tags.size() != 0)
+      @(posedge limmat_rop_tb.clk);
+    limmat_rop_tb.u_control.wait_cycles(20);
+    if (bin_dispatched[second_bin] != held)
+      fail("quads sent after strays while the reorder buffer was full");
+    wready_hold_beat = -1;
+    limmat_rop_tb.u_control.wait_idle("bins behind a held resolve");
+
+    // Quad queue at its mark: full tiles with disp_ready toggling every
+    // cycle, then low for several cycles, then one-cycle dips
+    disp_pattern = '{1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0,
+                     1, 1, 1, 0, 1, 1, 1, 0, 1, 1, 1, 0};
+    send_bin_start(26, 30, 1);
+    bin_layer(26, 30, 1, 8000000, 0, SHADE_RANDOM);
+    send_bin_end();
+    limmat_rop_tb.u_control.wait_idle("bin with disp_ready toggling");
+    disp_pattern.delete();
+
+    // Recovery after long holds in the middle of a bin-covering layer
+    resume_check = 1;
+    disp_holds = '{'{quads_dispatched + 150, 50}, '{quads_dispatched + 450, 50}, '{quads_dispatched + 800, 80}};
+    send_bin_start(27, 30, 1);
+    bin_layer(27, 30, 1, 8000000, 0, SHADE_RANDOM);
+    send_bin_end();
+    limmat_rop_tb.u_control.wait_idle("bin with long disp_ready holds");
+    if (resume_checks != 3)
+      fail($sformatf("bench: %0d of 3 recoveries after a hold checked", resume_checks));
+    resume_check = 0;
+
+    // Returns in reverse order, in batches that cross bin markers and the
+    // wrap from tag 127 to tag 0
+    reverse_batch = 24;
+    for (int n = 0; n < 14; n++) begin
+      send_bin_start(30 + n, 31, n % 2 == 0);
+      for (int k = 0; k < 4; k++)
+        void'(send_triangle(random_triangle(30 + n, 31, 8, 8000000, 0, new_handle(SHADE_RANDOM))));
+      send_bin_end();
+    end
+    limmat_rop_tb.u_control.wait_idle("bins with returns in reverse order");
+    reverse_batch = 0;
+    note($sformatf("%0d batches across the tag wrap; strays to %0d marker entries, %0d waiting entries, %0d %s",
+                   wrap_batches, marker_strays, held_strays, returned_strays, "returned entries"));
+    if (wrap_batches == 0 || marker_strays == 0 || held_strays == 0 || returned_strays == 0)
+      fail("bench: reverse returns missed the tag wrap or a kind of stray");
+
+    // The stray count saturates
+    for (int i = 0; i < 260; i++)
+      stray_tags.push_back($urandom_range(127, 0));
+    while (stray_tags.size() != 0)
+      @(posedge limmat_rop_tb.clk);
   endtask
 
 endmodule

@@ -131,7 +131,7 @@ module rop_tb_l2 (
       #(0.25 * clk_period_ns);
       if (rst_n) begin
         axi_awready = chance(awready_pct);
-        axi_wready = chance(wready_pct);
+        axi_wready = chance(wready_pct) && !(wready_hold_beat >= 0 && beats_in_bin >= wready_hold_beat);
         axi_bvalid = responses.size() != 0 && responses[0] <= cycle;
         axi_bresp = axi_bvalid ? response_codes[0] : 2'(~$urandom_range(3, 0));
       end else begin

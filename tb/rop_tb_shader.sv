@@ -20,9 +20,12 @@ module rop_tb_shader (
     logic [56:0] quad;
     logic [31:0] bin;
     logic [63:0] due;
+    logic [63:0] seq;
   } job_t;
 
   job_t jobs [$];
+  job_t batch [$];
+  longint tag_seq [128];
   int issue_order [$];
   bit outstanding [128] = '{default: 0};
   job_t current;
@@ -31,7 +34,19 @@ module rop_tb_shader (
   bit stalled = 0;
   logic [63:0] stalled_data;
   int low_left = 0;
+  int hold_left = 0;
+  int pattern_index = 0;
   int edges_out_of_reset = 0;
+
+  // Port history of the last two cycles
+  bit valid_1 = 0;
+  bit ready_1 = 0;
+  bit ready_2 = 1;
+  int resume_state = 0;
+  bit resume_armed = 0;
+  int held_tag = -1;
+  int returned_tag = -1;
+  longint returned_seq = -1;
 
   function automatic logic [135:0] shade(logic [6:0] tag, quad_t quad);
     logic [135:0] data;
@@ -71,6 +86,8 @@ module rop_tb_shader (
     job.tag = tag;
     job.quad = quad;
     job.bin = check_dispatch(tag, quad);
+    job.seq = quads_dispatched - 1;
+    tag_seq[tag] = job.seq;
     if (chance(shade_long_pct))
       job.due = cycle + $urandom_range(shade_long_max, shade_latency_max);
     else
@@ -108,6 +125,10 @@ module rop_tb_shader (
       returning = 1;
       return;
     end
+    if (reverse_batch > 0) begin
+      pick_reverse();
+      return;
+    end
     if (!chance(shade_return_pct))
       return;
     // The quad that finished first goes next, so the order of returns is
@@ -125,7 +146,78 @@ module rop_tb_shader (
     returning = 1;
   endtask
 
+  // Returns in batches, newest first. Before the first return of a batch a
+  // stray goes to a marker entry that waits behind the batch's oldest quad,
+  // and after it one goes to the entry just returned, which waits too. A
+  // stray also goes to the oldest tag of the batch before, unless the tail
+  // is within 16 entries of it.
+  task automatic pick_reverse();
+    int newest;
+    bit has_low;
+    bit has_high;
+    if (batch.size() == 0) begin
+      if (jobs.size() < reverse_batch && (jobs.size() == 0 || cycle - last_dispatch_cycle < 30))
+        return;
+      while (jobs.size() != 0) begin
+        newest = 0;
+        foreach (jobs[i])
+          if (jobs[i].seq > jobs[newest].seq)
+            newest = i;
+        batch.push_back(jobs[newest]);
+        jobs.delete(newest);
+      end
+      // A batch spans about 40 tags at most, so one with tags below 32
+      // and above 95 crosses the wrap
+      has_low = 0;
+      has_high = 0;
+      foreach (batch[i]) begin
+        has_low |= batch[i].tag < 7'd32;
+        has_high |= batch[i].tag >= 7'd96;
+      end
+      wrap_batches += has_low && has_high;
+      foreach (marker_entries[i])
+        if (marker_entries[i].quads_before > batch[$].seq && marker_entries[i].quads_before <= batch[0].seq) begin
+          stray_tags.push_back(marker_entries[i].tag);
+          marker_strays++;
+          break;
+        end
+      if (returned_tag >= 0 && tag_seq[returned_tag] == returned_seq && !outstanding[returned_tag]
+          && ((returned_tag - last_tag) & 127) >= 16) begin
+        stray_tags.push_back(returned_tag);
+        returned_strays++;
+      end
+      returned_tag = batch[$].tag;
+      returned_seq = batch[$].seq;
+      held_tag = batch.size() > 1 ? batch[0].tag : -1;
+      if (stray_tags.size() != 0)
+        return;
+    end
+    current = batch.pop_front();
+    current_stray = 0;
+    shd_data = shade(current.tag, current.quad);
+    returning = 1;
+    if (held_tag >= 0) begin
+      stray_tags.push_back(held_tag);
+      held_strays++;
+      held_tag = -1;
+    end
+  endtask
+
   function automatic bit next_ready();
+    if (disp_pattern.size() != 0) begin
+      pattern_index = (pattern_index + 1) % disp_pattern.size();
+      return disp_pattern[pattern_index];
+    end
+    if (hold_left > 0) begin
+      hold_left--;
+      resume_armed = hold_left == 0;
+      return 0;
+    end
+    if (disp_holds.size() != 0 && quads_dispatched >= disp_holds[0].after) begin
+      hold_left = disp_holds[0].cycles - 1;
+      void'(disp_holds.pop_front());
+      return 0;
+    end
     if (low_left > 0) begin
       low_left--;
       return 0;
@@ -151,7 +243,16 @@ module rop_tb_shader (
       @(posedge clk);
       if (!rst_n) begin
         jobs.delete();
+        batch.delete();
         issue_order.delete();
+        held_tag = -1;
+        returned_tag = -1;
+        resume_state = 0;
+        resume_armed = 0;
+        hold_left = 0;
+        valid_1 = 0;
+        ready_1 = 0;
+        ready_2 = 0;
         foreach (outstanding[i])
           outstanding[i] = 0;
         outstanding_count = 0;
@@ -166,6 +267,34 @@ module rop_tb_shader (
           fail("disp_valid fell without a transfer");
         else if (stalled && disp_data !== stalled_data)
           fail($sformatf("disp_data changed while stalled: %h to %h", stalled_data, disp_data));
+        // No new quad on the second edge after a cycle with disp_ready low.
+        // A quad is new when disp_valid is high after an idle cycle or a
+        // handshake.
+        if (edges_out_of_reset > 3 && !ready_2 && disp_valid && (!valid_1 || ready_1))
+          fail($sformatf("quad with tag %0d loaded on the second edge after disp_ready was low",
+                         disp_data[6:0]));
+
+        // After a hold, the next quad follows the handshake by one idle cycle
+        if (resume_state == 2 && disp_valid)
+          fail("disp_valid still high in the cycle after the handshake that ended a hold");
+        if (resume_state == 1) begin
+          if (!disp_valid)
+            fail("no quad on the second edge after disp_ready rose at the end of a hold");
+          resume_checks++;
+        end
+        if (resume_state > 0)
+          resume_state--;
+        if (resume_armed && disp_ready) begin
+          if (!disp_valid)
+            fail("bench: no quad waiting at the end of a disp_ready hold");
+          else if (resume_check)
+            resume_state = 2;
+          resume_armed = 0;
+        end
+        ready_2 = ready_1;
+        ready_1 = disp_ready;
+        valid_1 = disp_valid;
+
         if (disp_valid && disp_ready)
           take_quad();
         stalled = disp_valid && !disp_ready;

@@ -109,6 +109,26 @@ module rop_tb_state;
     note($sformatf("bin start taken %0d cycles after the reset ended", bin_start_accept_cycle - release_cycle));
     limmat_rop_tb.u_control.check_status("after a core reset in mid-burst");
 
+    // Mid-resolve with the next bin's clear merged into it: wready falls at
+    // beat 440, then 441, and the reset comes while the resolve is held.
+    // The bin after it must come out whole.
+    for (int n = 0; n < 2; n++) begin
+      wready_hold_beat = 440 + n;
+      traffic_bin(10 + 2 * n, 4);
+      traffic_bin(11 + 2 * n, 4);
+      while (beats_in_bin < 440 + n)
+        @(posedge limmat_rop_tb.clk);
+      limmat_rop_tb.u_control.wait_cycles(1500);
+      #(0.1 * random_between(1, 9) * clk_period_ns);
+      note("core reset in a resolve with a merged clear");
+      limmat_rop_tb.u_control.core_reset_assert();
+      wready_hold_beat = -1;
+      traffic_bin(14 + n, 4);
+      limmat_rop_tb.u_control.wait_cycles(5);
+      limmat_rop_tb.u_control.core_reset_release();
+      limmat_rop_tb.u_control.wait_idle("bin after a core reset in a merged clear");
+    end
+
     // Both resets; the bin start waits until the fabric sends its defaults
     send_bin_start(8, 3, 1);
     bin_content(8, 3, 10);
