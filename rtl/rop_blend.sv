@@ -5,7 +5,9 @@
 // per cycle is written back three cycles after its read. With two lanes the
 // quad takes two passes through the lanes and is written back after five
 // cycles. Both latencies are odd, so a stream of full tiles, which visits the
-// banks in turn, never meets its own write-back. Uncovered pixels get the
+// banks in turn, never meets its own write-back. A write-back that meets the
+// head quad's read of the same bank waits in a one-entry buffer and goes to
+// its bank on the next cycle that bank is free. Uncovered pixels get the
 // factors ZERO and ONE, which write the destination back unchanged.
 module rop_blend
   import rop_pkg::*;
@@ -17,6 +19,7 @@ module rop_blend
   input  logic [1:0]        src_factor,
   input  logic [1:0]        dst_factor,
 
+  input  logic              quad_valid,
   input  logic [1:0]        quad_bank,
   input  logic [7:0]        quad_addr,
   input  logic [3:0]        quad_coverage,
@@ -31,7 +34,13 @@ module rop_blend
   output logic              write_valid,
   output logic [1:0]        write_bank,
   output logic [7:0]        write_addr,
-  output logic [127:0]      write_data
+  output logic [127:0]      write_data,
+  output logic              write_parked,
+
+  output logic              flush_valid,
+  output logic [1:0]        flush_bank,
+  output logic [7:0]        flush_addr,
+  output logic [127:0]      flush_data
 );
 
   localparam int LANES = BLEND_LANES;
@@ -66,17 +75,74 @@ module rop_blend
 
   // Hazards of the head quad
   logic [LATENCY-1:0] address_match;
+  logic               retire_valid;
+  logic [127:0]       retire_data;
+  logic               retire_hit;
+  logic               pending_valid;
+  logic [1:0]         pending_bank;
+  logic [7:0]         pending_addr;
+  logic [127:0]       pending_data;
+  logic               pending_hit;
+  logic               pending_match;
+  logic               hold;
 
   for (genvar k = 0; k < LATENCY; k++) begin : g_match
     assign address_match[k] = age_valid[k] && (age_bank[k] == quad_bank) && (age_addr[k] == quad_addr);
   end
 
-  assign conflict = (|address_match) || (age_valid[LATENCY-1] && (age_bank[LATENCY-1] == quad_bank));
-  assign empty = !(|age_valid);
+  assign retire_valid = age_valid[LATENCY-1];
+  assign retire_hit = retire_valid && (age_bank[LATENCY-1] == quad_bank);
+  assign pending_hit = pending_valid && (pending_bank == quad_bank);
+  assign pending_match = pending_hit && (pending_addr == quad_addr);
 
-  assign write_valid = age_valid[LATENCY-1];
+  // A later quad of the buffered address waits for the buffer to reach the bank
+  assign conflict = (|address_match) || pending_match || (retire_hit && pending_hit);
+  assign empty = !(|age_valid) && !pending_valid;
+
+  // Bank ports
+  // The head's bank is held for its read from register compares alone, so the
+  // bank address selects do not wait for the issue decision.
+  assign hold = quad_valid && !pending_match && !(retire_hit && (pending_hit || address_match[LATENCY-1]));
+
+  logic park;
+
+  assign park = retire_valid && hold && (age_bank[LATENCY-1] == quad_bank);
+
+  assign write_valid = retire_valid;
+  assign write_parked = park;
   assign write_bank = age_bank[LATENCY-1];
   assign write_addr = age_addr[LATENCY-1];
+  assign write_data = retire_data;
+
+  assign flush_valid = pending_valid && !(hold && pending_hit) && !(retire_valid && (age_bank[LATENCY-1] == pending_bank));
+  assign flush_bank = pending_bank;
+  assign flush_addr = pending_addr;
+  assign flush_data = pending_data;
+
+  // Write-back buffer
+  always_ff @(posedge clk) begin
+    if (rst)
+      pending_valid <= 1'b0;
+    else if (park)
+      pending_valid <= 1'b1;
+    else if (flush_valid)
+      pending_valid <= 1'b0;
+  end
+
+  logic pending_clk;
+
+  rop_clock_gate pending_gate (
+    .clk     (clk),
+    .en      (park),
+    .test_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_bank <= age_bank[LATENCY-1];
+    pending_addr <= age_addr[LATENCY-1];
+    pending_data <= retire_data;
+  end
 
   // Per-pixel factors
   logic [3:0][7:0] source_factor;
@@ -108,7 +174,7 @@ module rop_blend
         .load_destination   (age_valid[0]),
         .destination        (destination_word[32*p+:32]),
         .load_sum           (age_valid[1]),
-        .result             (write_data[32*p+:32])
+        .result             (retire_data[32*p+:32])
       );
     end
   end else begin : g_half
@@ -199,7 +265,7 @@ module rop_blend
       result_high <= lane_result;
     end
 
-    assign write_data = {result_high, result_low};
+    assign retire_data = {result_high, result_low};
   end
 
 endmodule

@@ -142,8 +142,15 @@ module rop_color
   logic [1:0]         write_bank;
   logic [7:0]         write_addr;
   logic [127:0]       write_data;
+  logic               write_parked;
+  logic               flush_valid;
+  logic [1:0]         flush_bank;
+  logic [7:0]         flush_addr;
+  logic [127:0]       flush_data;
+  logic               blend_quad;
 
-  assign blend_issue = head_quad && !head_discard && !blend_conflict && !blend_lane_busy && !banks_busy;
+  assign blend_quad = head_quad && !head_discard && !banks_busy;
+  assign blend_issue = blend_quad && !blend_conflict && !blend_lane_busy;
 
   rop_blend blend (
     .clk           (clk),
@@ -151,6 +158,7 @@ module rop_color
     .scan_en       (scan_en),
     .src_factor    (src_factor),
     .dst_factor    (dst_factor),
+    .quad_valid    (blend_quad),
     .quad_bank     (head_bank),
     .quad_addr     (head_addr),
     .quad_coverage (head_meta.coverage),
@@ -163,7 +171,12 @@ module rop_color
     .write_valid   (write_valid),
     .write_bank    (write_bank),
     .write_addr    (write_addr),
-    .write_data    (write_data)
+    .write_data    (write_data),
+    .write_parked  (write_parked),
+    .flush_valid   (flush_valid),
+    .flush_bank    (flush_bank),
+    .flush_addr    (flush_addr),
+    .flush_data    (flush_data)
   );
 
   // Drain actions
@@ -203,7 +216,7 @@ module rop_color
         start_valid <= 1'b1;
       else if (start_ready)
         start_valid <= 1'b0;
-      color_conflict <= head_quad && !head_discard && !banks_busy && blend_conflict;
+      color_conflict <= blend_quad && blend_conflict;
     end
   end
 
@@ -339,9 +352,16 @@ module rop_color
   end
 
   // Banks
+  // The write-back buffer is empty whenever resolve or clear holds the banks
+  logic [127:0] spare_data;
+
+  assign spare_data = banks_busy ? {4{clear_color}} : flush_data;
+
   for (genvar k = 0; k < 4; k++) begin : g_bank
     logic         blend_read;
     logic         blend_write;
+    logic         blend_data;
+    logic         flush_write;
     logic         resolve_bank_read;
     logic         follow_write;
     logic         ce;
@@ -350,11 +370,13 @@ module rop_color
     logic [127:0] wdata;
 
     assign blend_read = blend_issue && (head_bank == 2'(k));
-    assign blend_write = write_valid && (write_bank == 2'(k));
+    assign blend_data = write_valid && (write_bank == 2'(k));
+    assign blend_write = blend_data && !write_parked;
+    assign flush_write = flush_valid && (flush_bank == 2'(k));
     assign resolve_bank_read = resolve_read && (resolve_beat[0] == 1'(k / 2));
     assign follow_write = follow_valid && (follow_pair == 1'(k / 2));
-    assign ce = blend_read || blend_write || resolve_bank_read || follow_write || sweep_run;
-    assign we = blend_write || follow_write || sweep_run;
+    assign ce = blend_read || blend_write || flush_write || resolve_bank_read || follow_write || sweep_run;
+    assign we = blend_write || flush_write || follow_write || sweep_run;
 
     // Blend and the resolve and clear engines never hold the banks together, and
     // follow writes go to the pair that resolve is not reading, so every address
@@ -362,6 +384,8 @@ module rop_color
     always_comb begin
       if (blend_write)
         addr = write_addr;
+      else if (flush_write)
+        addr = flush_addr;
       else if (!banks_busy)
         addr = head_addr;
       else if (resolve_active && (resolve_beat[0] == 1'(k / 2)))
@@ -372,7 +396,8 @@ module rop_color
         addr = sweep_addr[7:0];
     end
 
-    assign wdata = blend_write ? write_data : {4{clear_color}};
+    // A parked write-back leaves the bank idle, so wdata may follow it without the hold decision
+    assign wdata = blend_data ? write_data : spare_data;
 
     rop_sram_sp bank (
       .clk   (clk),
