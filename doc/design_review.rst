@@ -8,8 +8,10 @@ counts, timing and power budgets) and reported only faults they could show,
 each with its failing case. The plan was then fixed, and the specification
 contains every fix below.
 
-No test or run in the table has been run yet, so every status is planned. A
-status changes to passed or failed when the run exists and has been run.
+A finding is marked covered when the test or run that covers it exists and
+passes on the current design. All nine testbench runs pass, and the protocol
+models pass with every mutant caught. Layout results come from the layout
+runs, whose records also keep what failed.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +29,9 @@ status changes to passed or failed when the run exists and has been run.
      - serious
      - The stall has only its three sources. A separate ``fill_q`` holds the
        raster and depth read issue only.
-     - Murphi stall model (deadlock), ``workload`` run with full tiles
-     - planned
+     - Murphi stall model (liveness), full-tile layers in the ``workload``
+       run, long ``disp_ready`` holds in the ``protocol`` run
+     - covered
    * - R2
      - ``disp_ready`` low for one cycle. The tag stage advances into a port
        register that is not accepting, and a quad is lost with its tag
@@ -37,17 +40,20 @@ status changes to passed or failed when the run exists and has been run.
      - The port register is outside the gated group and loads only on a pop
        (``!stall_q`` and ``!disp_valid`` or ``disp_ready``). The almost-full
        margin counts every quad that can still pop.
-     - Murphi stall and message models, ``backpressure`` run with one-cycle
-       dips, testbench check of one send per allocation
-     - planned
+     - Murphi stall and message models, one-cycle dips in the
+       ``backpressure`` and ``protocol`` runs, the ``protocol`` run filling
+       the reorder buffer to 128 entries, the tag checks and the port freeze
+       check in every run
+     - covered
    * - R3
      - One state copy serves two bins, so a bin's last quads blend with the
        next bin's factors, or resolve uses the next bin's base.
      - serious
      - Front copy loaded when the bin start passes setup, back copy when the
        drain reaches it. Markers travel in order.
-     - ``state_change`` run
-     - planned
+     - ``state_change`` run, each set written while the previous bin's quads
+       are at the shader
+     - covered
    * - R4
      - Resolve and then a clear after every bin, with the front end frozen,
        give 0.57 quad per cycle at depth complexity one, and an in-bin figure
@@ -56,16 +62,16 @@ status changes to passed or failed when the run exists and has been run.
      - Clear merged into resolve. The drain waits without the stall. The
        workload reports the in-bin and whole-run rates, and the
        specification states the expected rate.
-     - ``workload`` run figures, check of 512 beats in 512 cycles with
-       ``axi_wready`` high
-     - planned
+     - ``workload`` run figures and its check of 512 beats in 512 cycles
+       with ``axi_wready`` high
+     - covered
    * - R5
      - The discard bit was stored nowhere, so a discarded quad was blended.
      - serious
      - Discard flags beside the returned flags. Discard suppresses the color
        write only, and a shader that can discard runs with depth writes off.
-     - ``blend`` run with discarded quads
-     - planned
+     - ``blend`` run with discarding shaders and depth writes off
+     - covered
    * - R6
      - A plane in units of one depth code reaches only 2^23 codes, so depths
        0.9 and 1.0 cannot be sent, and a plane referred to the screen origin
@@ -73,9 +79,9 @@ status changes to passed or failed when the run exists and has been run.
      - serious
      - Plane at vertex 0 in half-code units (code = clamp(round(2 x plane))),
        rebased to the bin with products of 48 bits or more.
-     - ``depth`` run with flat planes at 0.9 and 1.0 and steep slopes far from
-       the origin
-     - planned
+     - ``depth`` run with flat planes at 1.0 and 0.9, clamping ramps and
+       vertex 0 far from the bin
+     - covered
    * - R7
      - A bin start just after a core reset is drawn with default state, and a
        fabric reset in mid-bin sends defaults into the core.
@@ -85,7 +91,7 @@ status changes to passed or failed when the run exists and has been run.
        once the acknowledge is low.
      - ``core_reset`` and ``fabric_reset`` runs with a bin start or an AHB
        write in the first cycle after the reset
-     - planned
+     - covered
    * - R8
      - A core reset in mid-burst or mid-record leaves the L2 or the input
        parser out of step, and a later bin end overwrites another bin.
@@ -93,8 +99,9 @@ status changes to passed or failed when the run exists and has been run.
      - L2 port and binning unit reset with the core. The input drops to the
        next record end and then to the next bin start. Resolve only for a bin
        started since the reset.
-     - ``core_reset`` run in mid-record and in mid-burst
-     - planned
+     - ``core_reset`` run in mid-record, in mid-burst and in a resolve with a
+       merged clear
+     - covered
    * - R9
      - ``ahb_hreadyout`` low in reset breaks AHB-Lite, and a synchronized
        fabric reset loses the first write after it.
@@ -102,8 +109,8 @@ status changes to passed or failed when the run exists and has been run.
      - ``ahb_hreadyout`` high in reset. Fabric flops reset synchronously from
        ``ahb_hresetn`` directly.
      - ``fabric_reset`` run with a write and a read in the first cycle after
-       the reset
-     - planned
+       the reset, and the testbench's check of ``ahb_hreadyout`` in reset
+     - covered
    * - R10
      - With the color row flush south, C3 blocks the border of the west half,
        and all back-end traffic crosses it on M6.
@@ -111,54 +118,58 @@ status changes to passed or failed when the run exists and has been run.
      - One row of all seven 256x128 macros along the north edge, channels
        opening south onto one logic band, C3's channel ending at the dispatch
        pins.
-     - First placement and global route (congestion map), floorplan check in
-       CI
-     - planned
+     - First placement and global route (layout runs r1 to r5, no
+       overflow), the floorplan check in CI
+       (``scripts/check_floorplan.tcl``)
+     - covered
    * - R11
      - A bin start without a clear lets the next bin blend into a word that
        resolve has not read yet.
      - minor
      - The next bin's drain waits until resolve has read its last word, with
        or without a clear.
-     - ``state_change`` run with a bin without a clear
-     - planned
+     - ``state_change`` run with bins without a clear, one of them right
+       behind the resolve of the bin before
+     - covered
    * - R12
      - A blend latency that is a multiple of 4 meets its own write-back on a
        full-tile stream.
      - minor
      - Odd read-to-write latency (3).
-     - ``workload`` run figure
-     - planned
+     - read-to-write latency of 3 in ``rop_blend``, ``workload`` run figure
+     - covered
    * - R13
      - Synthesis merges the equal ``stall_q`` copies into one.
      - minor
      - Keep the copies in synthesis.
-     - ``stall_q`` copy count in the synthesized netlist
-     - planned
+     - netlist report of the synthesized netlist
+       (``scripts/netlist_report.py``), which finds the four copies
+       ``u_stall.g_copy[0..3].copy_q``
+     - covered
    * - R14
      - Rows under 14 um in the pin channels get no taps, and every cell there
        fails the tap rule.
      - minor
-     - Taps in the channel rows by script, or blocked rows with the logic at
-       the channel mouths.
-     - Early sign-off in CI, floorplan check in CI (rows without taps)
-     - planned
+     - Taps in every channel row by the tap script.
+     - floorplan check of a tap in every row, sign-off placement check
+       (passed in layout run r2)
+     - covered
    * - R15
      - M6 and M8 both run horizontally, so the M8/M9 mesh meets the M5/M6
        grid only where straps happen to overlap.
      - minor
-     - M7 straps or stacked vias tie M6 to M8.
-     - Sign-off grid and IR checks
-     - planned
+     - M7 straps tie M6 to M8.
+     - sign-off grid and IR checks (passed in layout run r2, IR drop 2.4%)
+     - covered
    * - R16
      - S12.4 was undefined, and 17-bit coordinates do not fit three data
        words.
      - minor
      - S12.4 is 17-bit two's complement, and the 198 bits of geometry use the
        three data words and part of the header.
-     - ``fill_rule`` run with coordinates near the screen limits
-     - planned
+     - ``fill_rule`` run with coordinates at +-4096 pixels
+     - covered
 
-The runs are those of the top-level testbench. The Murphi models are
-described in the protocol models document. Points found after the review that
-are not yet settled are listed at the end of the specification.
+The runs are those of the top-level testbench, described in the
+specification's verification section. The Murphi models and the testbench
+cases taken from them are described in the protocol models document.

@@ -10,8 +10,8 @@ ASAP7 at 1.0 GHz.
    * - Document
      - Contents
    * - ``spec.rst``
-     - the specification: design, pipeline, stall, memories, clocks, floorplan
-       and budgets
+     - the specification: design, pipeline, stall, memories, clocks, floorplan,
+       budgets, verification and results
    * - ``interface.rst``
      - ports, record and field packing, arithmetic, registers, resets and the
        outcome where requests meet

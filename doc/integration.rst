@@ -6,7 +6,7 @@ notch in its northeast corner is left for the shader cluster's texture unit,
 and the block puts no rows, power or wires there. Quad dispatch enters on the
 notch's east-facing edge, shaded returns on its north-facing edge, the
 primitive input and AHB on the west edge, and the resolve channel on the
-south edge. The ports and registers are specified in the interface
+south edge. The ports, registers and pin order are specified in the interface
 specification.
 
 Resets
@@ -18,10 +18,11 @@ frees every reorder tag and cuts a resolve burst short. A shader cluster that
 kept running could later return a quad under a tag that has been sent again,
 and an L2 port that kept running would wait for the rest of the burst.
 
-After a core reset the block takes the first word as a header and drops whole
-records up to the next bin start, which it draws once the register set has
-arrived. A binning unit that stayed out of reset could be cut in mid-record,
-and its remaining words would then be read as headers.
+After a core reset the block takes no word until its register set has
+arrived. It then takes the first word as a header and drops whole records up
+to the next bin start, which it draws. A binning unit that stayed out of
+reset could be cut in mid-record, and its remaining words would then be read
+as headers.
 
 The block resends its register set to the core by itself after a core reset.
 Software sees ``STATUS`` bit 0 at 0 until the set has arrived, and a bin start
@@ -47,13 +48,19 @@ Shader cluster and L2
 ---------------------
 
 The shader cluster returns every quad it was sent exactly once, discarded
-quads included, in any order. A quad that never returns stops the drain.
-``shd_ready`` is never low out of reset, so the cluster needs no buffer for
-backpressure on returns.
+quads included, in any order. A quad that never returns stops the drain. The
+cluster must never return a tag twice. A duplicate that arrives after the tag
+has been drained and sent with a new quad cannot be told from that quad's
+return, so the block could blend the wrong colors and then count the real
+return as a stray. ``shd_ready`` is never low out of reset, so the cluster
+needs no buffer for backpressure on returns.
 
 The L2 port takes INCR bursts of 128 beats of 32 bytes, each 4 KB and
-4 KB-aligned, four per bin. The block has no read channel, does not wait for
-write responses, and reports an error response only in ``STATUS`` bit 1.
+4 KB-aligned, four per bin. The block sends W beats as soon as it has them,
+so they may come before their burst's address, as AXI4 allows, and the L2
+port and any interconnect in front of it must accept that order. The block
+has no read channel, does not wait for write responses, and reports an error
+response only in ``STATUS`` bit 1.
 
 State written over AHB applies from the first bin start that passes setup
 after the set has crossed, which takes a few tens of nanoseconds. Software
@@ -72,11 +79,15 @@ Clocks and hand-off views
 -------------------------
 
 ``clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, asynchronous to each other.
-In the shift mode both run at 100 MHz with ``scan_en`` at 1. No port is on a
-divided clock. The 16 scan chains are stitched in layout, and chain 15 is the
-``hclk`` chain.
+``clk`` must be faster than ``hclk``, as it is at 1.0 ns against 2.5 ns. A
+fabric reset can cut a state request short, and the core must have answered
+or missed that request before the fabric side raises the next one. The fabric
+side waits a few ``hclk`` cycles after its reset, which covers the core's
+answer only while ``clk`` is the faster clock. In the shift mode both clocks run
+at 100 MHz with ``scan_en`` at 1. No port is on a divided clock. The 16 scan
+chains are stitched in layout, and chain 15 is the ``hclk`` chain.
 
-The hand-off views are the GDS, the LEF abstract, the netlist, the Liberty
-models at SS, TT and FF, the SPEF and the SDC, all built by make. Their file
-names and the clock insertion delay and skew at the ports are listed here once
-the flow has produced and measured them.
+``make gds`` builds the GDS, the final DEF and the final netlist. The LEF
+abstract, the Liberty models, the SPEF and the written SDC are not built by
+the flow yet. The first full sign-off (layout run r2) measured a ``clk`` skew
+of 28 ps. The clock insertion delay at the ports is not listed yet.

@@ -330,10 +330,10 @@ Coordinates are S12.4, 17-bit two's complement in units of 1/16 pixel.
 depth plane at vertex 0 and its slopes per pixel in x and y, in units of half a
 depth code.
 
-A bin start is held, with ``prim_ready`` low on its header, while the core
-has received no state set since the last core reset. A bin start also waits
-in setup while four earlier bin starts have passed setup but not the drain,
-which shows at ``prim_ready`` as ordinary backpressure.
+After a core reset ``prim_ready`` stays low until the core has received a
+state set, so no bin is drawn before its state has arrived. A bin start
+also waits in setup while four earlier bin starts have passed setup but not
+the drain, which shows at ``prim_ready`` as ordinary backpressure.
 
 Setup and coverage
 ~~~~~~~~~~~~~~~~~~
@@ -474,9 +474,12 @@ Shaded return
 
 A pixel is RGBA8 with R in [7:0], G in [15:8], B in [23:16] and A in
 [31:24]. Returns may come in any order. The shader cluster returns every
-quad it was sent exactly once, discarded quads included. A return whose tag
-is not outstanding (never sent, already returned, or a marker's entry) is
-dropped and adds one to the stray count, which saturates at 255.
+quad it was sent exactly once, discarded quads included, and must never
+return a tag twice. A second return that arrives after its tag has been
+drained and sent again cannot be told from the new quad's return and is
+taken as that. A return whose tag is not outstanding (never sent, already
+returned, or a marker's entry) is dropped and adds one to the stray count,
+which saturates at 255.
 
 Blend
 ~~~~~
@@ -553,7 +556,9 @@ The pixel at (x, y) within the bin is thus at
 For example, with ``RESOLVE_BASE`` = 0x8000_0000, bin (2, 1) is written at
 0x8010_8000 to 0x8010_BFFF.
 
-The address and data channels are independent, as AXI4 allows, and the block
+The block sends each burst address as soon as the one before it is accepted,
+independently of the data. W beats may therefore come before their address,
+as AXI4 allows, and the L2 port must accept them in that order. The block
 does not wait for write responses. ``axi_bready`` is 1 whenever the core is
 out of reset, and a response other than OKAY sets the sticky ``axi_error``
 bit. There is no read channel.
@@ -639,12 +644,11 @@ fabric reset, and the AHB master issues no transfer during it.
        short, and every reorder entry is freed. The core's state copies return
        to the defaults and the core has no state. ``axi_error`` and the stray
        count are cleared. The depth and color buffers keep their content.
-       After the reset, the first word is taken as a header, and the primitive
-       port takes and drops whole records until a bin-start header, which is
-       taken.
-       The fabric side resends its whole register set, and that bin start is
-       held until the set has arrived. ``shd_ready`` is 1 from the first cycle
-       after the reset, and a return in that cycle is a stray.
+       The fabric side resends its whole register set, and ``prim_ready``
+       stays low until the set has arrived. The primitive port then takes the
+       first word as a header and drops whole records until a bin-start
+       header, which is taken. ``shd_ready`` is 1 from the first
+       cycle after the reset, and a return in that cycle is a stray.
    * - Fabric alone
      - The registers return to their reset values and nothing is sent, so the
        core goes on with its pending copy. The first register write after the
@@ -678,8 +682,7 @@ Where requests meet
    * - A return for a tag that is not outstanding
      - Dropped and counted. ``shd_ready`` stays 1.
    * - A repeated return after its tag has been sent again
-     - It cannot be told from the new quad's return and is taken as that. The
-       shader cluster must not repeat returns.
+     - It is taken as the new quad's return.
    * - Two quads of one pixel (two triangles)
      - Depth is tested in record order and colors are blended in dispatch
        order, whatever the order of their returns.
@@ -698,8 +701,8 @@ Where requests meet
    * - A depth clear after the previous bin's last depth write
      - The clear follows that write, and the new bin's first tile reads the
        clear depth.
-   * - A bin start while the core has no state
-     - ``prim_ready`` is low on it until the set has arrived.
+   * - A bin start after a core reset, before the state set has arrived
+     - ``prim_ready`` is low until the set has arrived.
    * - A core reset during a state handshake
      - The handshake completes or restarts, and the core takes the whole
        current set. It never takes a partial set.
@@ -709,27 +712,32 @@ Where requests meet
      - No quad is lost or sent twice, and every tag is sent once per
        allocation.
    * - Address and data of a resolve burst
-     - Their order is free, as AXI4 allows. Write responses may come at any
-       time.
+     - W beats may come before their address, as AXI4 allows. Write
+       responses may come at any time.
 
 Pin order
 ---------
 
+Each edge's pins are placed in this order from the point given, buses from
+bit 0 up.
+
 .. list-table::
    :header-rows: 1
+   :widths: 24 76
 
    * - Edge
-     - Interfaces, in order
      - Pin order
-   * - west, x = 0
-     - clocks and resets, ``prim_*``, ``ahb_*``, ``scan_*``
-     - set by the pin placement script
-   * - notch, east-facing, x = a
-     - ``disp_*``
-     - set by the pin placement script
-   * - notch, north-facing, y = a/2
-     - ``shd_*``
-     - set by the pin placement script
-   * - south, y = 0, x = a..2a
-     - ``axi_*``
-     - set by the pin placement script
+   * - west, x = 0, from y = 1.0 um north
+     - ``hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_hwrite``,
+       ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_htrans``,
+       ``ahb_hsize``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hrdata``, then
+       ``scan_en``, ``scan_in``, ``scan_out``, then ``clk``, ``rst_n``,
+       ``prim_valid``, ``prim_last``, ``prim_ready``, ``prim_data``
+   * - notch, east-facing, x = a, from y = a/2 + 2 um north
+     - ``disp_valid``, ``disp_ready``, ``disp_data``
+   * - notch, north-facing, y = a/2, from x = a + 2 um east
+     - ``shd_valid``, ``shd_ready``, ``shd_data``
+   * - south, y = 0, from x = a + 2 um east
+     - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``, ``axi_awlen``,
+       ``axi_wvalid``, ``axi_wready``, ``axi_wlast``, ``axi_wdata``,
+       ``axi_bvalid``, ``axi_bready``, ``axi_bresp``

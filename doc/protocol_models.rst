@@ -87,23 +87,29 @@ Thresholds
 ----------
 
 The reorder buffer's ``rob_almost_full`` compares the occupancy register and
-goes straight into ``stall_next``. When ``count`` reaches the threshold in
-cycle c, ``stall_q`` is set at edge c+1, so one more pop (in cycle c) can still
-allocate. The threshold is therefore N - 1 for N entries, 127 for the
-128-entry buffer. Each register stage added between ``count`` and ``stall_q``
-lowers it by one. ``count`` rises on every quad and marker pop and falls on the
-drain handshake, and an allocation is checked against ``count`` before that
-cycle's drain, so the entry being drained is never allocated in the same cycle.
+goes straight into ``stall_next``. In the model ``count`` takes in a pop on
+the pop's own edge. When ``count`` reaches the threshold in cycle c,
+``stall_q`` is set at edge c+1, so one more pop (in cycle c) can still
+allocate, and the threshold is N - 1 for N entries. Each register stage
+between the pop and ``count``, or between ``count`` and ``stall_q``, lowers it
+by one, so with k such stages the threshold is N - 1 - k. The design
+registers its allocation before ``count`` (k = 1), which gives 126 for the
+128-entry buffer. ``count`` rises on every quad and marker pop and falls on
+the drain handshake, and an allocation is checked against ``count`` before
+that cycle's drain, so the entry being drained is never allocated in the same
+cycle.
 
 ``fill_q`` compares the queue level register at the edge, so it follows the
 level one cycle late. Depth issues at most one item every second edge and the
 item reaches the queue two edges after its issue. When a push brings the level
 to the mark, at most one more item can still be pushed before ``fill_q`` holds
-the issue, so the mark is the queue size less one, 7 for the 8-entry queue. A
-push is checked against the level before that cycle's pop. The margin holds
-only while bin markers keep the same cadence and latency through depth as
-tiles. With a latency of L edges from issue to push and at most one issue every
-P edges, the margin is the number of issues that fit in the L + 1 edges after
+the issue, so the mark is the queue size less one, 15 for the design's
+16-entry queue. A push is checked against the level before that cycle's pop.
+The margin holds only while bin markers keep the same cadence and latency
+through depth as tiles. In the design a clearing bin start is pushed two
+edges after its issue like a tile, and its clear only delays the next issue.
+With a latency of L edges from issue to push and at most one issue every P
+edges, the margin is the number of issues that fit in the L + 1 edges after
 the issue whose push reached the mark, which is 1 for L = 2 and P = 2.
 
 .. list-table::
@@ -112,15 +118,15 @@ the issue whose push reached the mark, which is 1 for L = 2 and P = 2.
    * - Threshold
      - Model (N = 4, queue 3)
      - One step later
-     - Design (N = 128, queue 8)
+     - Design (N = 128, queue 16)
    * - ``rob_almost_full``
      - ``count >= 3`` passes, buffer full reached
      - ``count >= 4``: allocation into a full buffer
-     - ``count >= 127``
+     - ``count >= 126``, one lower for the allocation register
    * - ``fill_q``
      - ``level >= 2`` passes, queue full reached
      - ``level >= 3``: queue overflow
-     - ``level >= 7``
+     - ``level >= 15``
 
 Decided rules
 -------------
@@ -246,7 +252,10 @@ What the models leave out
 -------------------------
 
 - The depth buffer contents and the 256-cycle depth clear. A bin marker takes
-  one depth slot like a tile.
+  one depth slot like a tile. In the design the clear follows the pushed
+  marker and only holds back later issues.
+- The allocation register of the reorder buffer, which the design's
+  threshold allows for (see Thresholds).
 - Blend, the color buffer and resolve. The drain's readiness and
   ``color_conflict`` are free inputs, and ``color_conflict`` is raised only
   while an entry waits at the drain.
@@ -262,28 +271,36 @@ What the models leave out
 Testbench cases
 ---------------
 
-Each counterexample above is a case for the top-level testbench, driven at
-full size:
+Each counterexample above is a case for the top-level testbench. The
+``protocol`` run drives them at full size, and the port checks of case 5 run
+in every run.
 
-1. Buffer full. Hold the drain (``axi_wready`` low during a resolve) while full
-   tiles stream with ``disp_ready`` high and every quad returns within a few
-   cycles. The occupancy reaches 128 and no further, tag 0 is sent again only
-   after the first drain, and every tag is sent once per allocation.
-2. Queue at the mark. Send full tiles with ``disp_ready`` toggling every cycle,
-   then low for several cycles. The queue reaches 8 entries and never
-   overflows, and no tile is lost.
-3. Recovery after a long stall. A bin-covering triangle with ``disp_ready`` low
-   for 50 cycles while the queue is at its mark, then high. Pops resume on the
-   second edge after ``disp_ready`` rises and the bin completes.
-4. One-cycle dip. With a quad of tag T in the port register and the queue not
-   empty, ``disp_ready`` is low for exactly one cycle. ``disp_data`` stays
-   stable until the handshake, the next quad carries tag T+1 and no tag appears
-   twice on the port.
-5. Freeze timing. A bench assertion that no tag is allocated and no depth read
-   is issued on the second edge after a cycle with ``disp_ready`` low.
-6. Stray returns. Returns for a tag never allocated, for a marker's entry, for
-   a drained tag, and for a returned entry held at the drain, whose color must
-   not change. Each counts once and the counter saturates at 255, with the
-   images unchanged.
-7. Out-of-order returns across the wrap from tag 127 to tag 0, in reverse order,
-   with bin markers between the quads.
+1. Buffer full. The first bin's resolve is held with ``axi_wready`` low, so
+   the drain stops at the second bin's start while that bin's full tiles
+   stream with ``disp_ready`` high and every quad returns within a few
+   cycles. The run fails unless the buffer fills to its 128 entries, and an
+   allocation into a live entry would show in the images and the tag order.
+2. Queue at the mark. Full tiles with ``disp_ready`` toggling every cycle,
+   then low for several cycles, then low one cycle in four. No tile is lost.
+   The queue level itself is not seen by the testbench.
+3. Recovery after a long stall. A bin-covering layer with ``disp_ready`` low
+   for 50, 50 and 80 cycles. After each hold the waiting quad is taken and
+   the next one appears on the second edge after ``disp_ready`` rose, and the
+   bin completes.
+4. One-cycle dip. ``disp_ready`` low for exactly one cycle with a quad in the
+   port register and the queue not empty, here and in the ``backpressure``
+   run. ``disp_data`` stays stable until the handshake, the next quad carries
+   the next tag and no tag is sent twice.
+5. Freeze timing. In every run the testbench checks at the ports that no new
+   quad appears on the second edge after a cycle with ``disp_ready`` low. The
+   issue of depth reads is not seen at the ports and is checked in the stall
+   model only.
+6. Stray returns. Returns for tags never allocated, for marker entries, for
+   entries waiting at the drain and for entries already returned, and, with
+   the buffer full, for both markers between the two bins and for its oldest
+   and newest quads. No quad is sent after them while the buffer is full.
+   Each counts once, the counter saturates at 255, and the images are
+   unchanged.
+7. Returns in reverse order, in batches of 24 across the wrap from tag 127 to
+   tag 0, with bin markers between the quads. The run fails unless a batch
+   crosses the wrap and strays went to marker, waiting and returned entries.

@@ -11,8 +11,8 @@ pixels) per cycle at 1.0 GHz, so four slices give the 16 Gpixel/s fill rate
 that sets the clock.
 
 The block is hardened flat on ASAP7 as one level, ``limmat_rop``, with about
-50,000 placed cells and ten SRAM macros in an L-shaped outline. The walk of
-4x4 tiles that emits 2x2 quads follows *GPU-Hi: GPU RTL platform
+50,000 placed cells planned and ten SRAM macros in an L-shaped outline. The
+walk of 4x4 tiles that emits 2x2 quads follows *GPU-Hi: GPU RTL platform
 implementation and efficiency analysis* (section 3, the 4x4-pixel frag and its
 quads), and the in-order drain of shaded results into the output merge follows
 *GPUs: A Closer Look* (its description of the PO stage and of the post-shading
@@ -35,7 +35,8 @@ Pipeline
    * - Primitive input
      - ``rop_prim_in``
      - one 64-bit word per cycle
-     - registers the port and splits records into triangles and bin markers
+     - takes the port into a two-entry FIFO and splits records into
+       triangles and bin markers
    * - Triangle setup
      - ``rop_setup``
      - one triangle per 4 cycles
@@ -84,9 +85,10 @@ Pipeline
      - AHB-Lite slave on ``hclk`` and the handshake of static state into
        ``clk``
 
-``BLEND_LANES`` is the sizing parameter in ``rop_pkg``. It is planned at 4 and
-is set to 2 or 4 after the first synthesis, whichever comes nearer 50,000
-placed cells. With 2 lanes a quad takes two cycles in blend.
+``BLEND_LANES`` in ``rop_pkg`` sizes the block and may be 2 or 4. It is set to
+4, the largest allowed value. The trial synthesis with 4 lanes gave about
+40,300 cells, still below the planned 50,000, so 4 is also the value that
+comes nearest the plan. With 2 lanes a quad takes two cycles in blend.
 
 Records and setup
 ~~~~~~~~~~~~~~~~~
@@ -120,25 +122,38 @@ the same pending set.
 Raster and depth
 ~~~~~~~~~~~~~~~~
 
-The coarse raster walks 16x16 tiles row-major within the bounding box and
-rejects a tile when one edge is negative at every pixel centre in it. The fine
-raster walks the 4x4 tiles of an accepted tile row-major. Its sixteen pixel
-evaluators take the same broadcast coefficients in the same cycle, evaluate
-the three edge functions exactly in integer arithmetic at the pixel centres,
-and interpolate the sixteen depths. A 4x4 tile with no covered pixel is not
-emitted.
+The coarse raster holds the current triangle in its coefficient register and
+walks the triangle's 16x16 tiles row-major within the bounding box. It rejects
+a tile when one edge is negative at every pixel centre in it. The fine raster
+keeps its own copy of the coefficients, loaded when a triangle's first
+accepted tile reaches its walk stage, and the coarse raster takes the next
+triangle as soon as that copy is made. The fine raster walks the 4x4 tiles of
+each accepted tile row-major. The broadcast from its copy to the sixteen pixel
+evaluators is one register stage. Each evaluator tests the three edge
+functions exactly in integer arithmetic at its pixel centre and interpolates
+its depth. A 4x4 tile with no covered pixel is not emitted.
 
 The depth unit reads a tile on one edge, and on the next edge it writes the
-selected depths and registers the 16-bit pass mask. The SRAM read data, the
-compare and the select share that one cycle, which cannot be retimed. Each of
-the three depth macros holds one byte of every pixel of the tile (16 x 8 = 128
-bits). Each ``rop_depth_slice`` compares its own byte, and only a less and an
-equal bit per pixel travel between the slices. A tile with an empty pass mask
-is not pushed on.
+selected depths and registers the 16-bit pass mask, which enters the quad
+queue on the edge after. An item therefore reaches the queue two edges after
+its issue. The SRAM read data, the compare and the select share one cycle,
+which cannot be retimed. Each of the three depth macros holds one byte of
+every pixel of the tile (16 x 8 = 128 bits). Each ``rop_depth_slice`` compares
+its own byte, and only a less and an equal bit per pixel travel between the
+slices. A tile with an empty pass mask is not pushed on. A read waits for the
+write of the item before it, so two tiles of one address are tested in order.
 
-Dispatch sends one quad per cycle. A full tile gives four quads every two
-cycles, so the depth unit runs ahead and the quad queue (8 tiles or markers)
-absorbs the difference.
+A bin start with its clear flag is pushed on two edges after its issue like
+any other item, and the depth unit then writes the bin's clear depth into all
+256 words of the three depth banks in 256 cycles. Tiles of the new bin are
+issued only after the clear. The color clear at the drain can thus start
+while the depth clear is still running.
+
+Dispatch sends one quad per cycle, and a full tile brings four quads every two
+cycles, so depth runs ahead until ``fill_q`` holds it. The quad queue has 16
+entries, each a visible tile or a marker, so that dispatch keeps sending
+through a run of hidden tiles, which depth tests at one every two cycles
+without pushing anything.
 
 Stall and fill holds
 --------------------
@@ -147,41 +162,65 @@ Stall and fill holds
 buffer almost full, and a color-bank conflict at the drain. ``rop_stall``
 registers it as ``stall_q`` in ``STALL_COPIES`` equal registers (4 in
 ``rop_pkg``), each loaded from the same ``stall_next`` and placed near its
-loads. Synthesis keeps the copies. ``stall_q`` is 1 during the core reset.
+loads (setup and the coarse raster, the fine raster, depth, dispatch).
+Synthesis keeps the copies. ``stall_q`` is 1 during the core reset.
 
-``stall_q`` freezes every raster stage, the issue of depth reads, and the
-dispatch pop and tag stage through their clock-gate enables. It does not
-freeze the depth compare and write, the handshake of the ``disp_*`` port
-register, the return side of the reorder buffer, the drain, blend, color and
-resolve. When ``disp_ready`` falls in cycle t, ``stall_q`` is set at edge t+1
-and the stages hold from edge t+2, inside the three-cycle limit.
+``stall_q`` freezes setup's output, every raster stage, the issue of depth
+reads, and the dispatch pop and tag stage through their clock-gate enables.
+It does not freeze the depth compare and write, the handshake of the
+``disp_*`` port register, the return side of the reorder buffer, the drain,
+blend, color and resolve. When ``disp_ready`` falls in cycle t, ``stall_q`` is
+set at edge t+1 and the stages hold from edge t+2, inside the three-cycle
+limit.
 
 A depth read that has been issued is always compared and written on the next
 edge, so the stall never separates a read from its write. The ``disp_*`` port
 register is outside the gated group. Its valid clears on a handshake and it
 loads only on a pop, which needs ``!stall_q`` and (``!disp_valid`` or
 ``disp_ready``). A quad is therefore never sent twice or dropped, and a tag is
-allocated only when its quad leaves the queue. The reorder buffer's almost-full
-flag is raised early enough that no quad that can still pop before the stall
-acts finds the buffer full.
+allocated only when its quad leaves the queue.
 
 The quad queue's level is not a stall source, because the stall also freezes
 the queue's own pop and the level would never fall. A separate register,
-``fill_q``, is set when the queue reaches its high-water mark. It holds the
-raster and the issue of depth reads only, so dispatch keeps draining the
-queue. The high-water mark leaves room for every tile or marker that can
-still arrive after ``fill_q`` is sampled.
+``fill_q``, is set when the queue's level reaches its high-water mark. It
+holds setup's output, the raster and the issue of depth reads only, so
+dispatch keeps draining the queue.
+
+Thresholds
+~~~~~~~~~~
+
+Both thresholds leave room for every item that can still arrive after the
+flag is sampled. The general rules come from the protocol models.
+
+The pop depends on ``disp_ready``, which arrives late, so the reorder buffer
+registers each allocation before it reaches the occupancy ``count``.
+``rob_almost_full`` compares ``count`` and goes straight into ``stall_next``.
+A pop in cycle c thus reaches ``count`` at edge c+2, and the pops of cycles
+c+1 and c+2 can still allocate before ``stall_q`` reflects it. The mark is
+N - 1 - k for N entries and k register stages between the pop and
+``stall_q`` besides the stall register. With k = 1 for the allocation
+register, ``rob_almost_full`` is ``count >= 126`` for the 128 entries.
+
+``fill_q`` compares the level register, so it follows the level one edge
+late. Depth issues at most one item every second edge, and each item reaches
+the queue two edges after its issue, a clearing bin start included. When a
+push brings the level to the mark, one more issue fits before ``fill_q``
+holds the next, so the mark is the queue size less one. ``fill_q`` is set at
+``level >= 15`` for the 16 entries.
 
 Reorder, blend and color
 ------------------------
 
-A quad pop allocates tag ``tail``, writes the quad's coverage and tile and
-quad address into the metadata macro, and loads the ``disp_*`` register. A
-shaded return writes its 128 color bits at its tag into the two color macros
-and sets the entry's returned and discard flags, which are flop vectors beside
-the outstanding flags. A return whose tag is not outstanding is dropped and
-counted in a saturating 8-bit counter that software reads in ``STATUS``. The
-drain reads entry ``head`` once it has returned, in issue order.
+A quad pop takes tag ``tail`` and loads the ``disp_*`` register. The
+allocation is registered, and on the next edge the quad's coverage and tile
+and quad address are written into the metadata macro and its flags are set.
+A shaded return is registered at the port. In the following cycle, if its tag
+is outstanding, its 128 color bits are written at its tag into the two color
+macros and the entry's returned and discard flags are set. These flags are
+flop vectors beside the outstanding flags. A return whose tag is not
+outstanding is dropped and counted in a saturating 8-bit counter that
+software reads in ``STATUS``. The drain reads entry ``head`` once it has
+returned, in issue order.
 
 Bin markers travel in order with the quads. Dispatch writes each bin start
 and bin end into the reorder buffer as an entry that is marked returned at
@@ -190,12 +229,15 @@ order.
 
 The color buffer is banked by quad position within the 4x4 tile, and each
 bank word is one quad of four RGBA8 pixels. Blend reads the destination quad,
-blends the covered pixels and writes the result back into the same bank. The
-read-to-write latency is odd (3 cycles), so a stream of full tiles, which
-visits banks 0, 1, 2, 3 in turn, never meets its own write-back. A bank busy
-with a write-back, or the same bank and address still in the blend pipeline,
-is a color-bank conflict. The drain then waits and raises ``color_conflict``
-toward the stall. A quad with its discard flag set writes nothing.
+blends the covered pixels and writes the result back into the same bank three
+cycles after the read (five with 2 lanes). The latency is odd, so a stream of
+full tiles, which visits banks 0, 1, 2, 3 in turn, never meets its own
+write-back. A write-back that meets the next quad's read of the same bank
+waits in a one-entry buffer and is written on the next cycle that bank is
+free. The drain waits and raises ``color_conflict`` toward the stall when the
+head quad's bank and address are still in the blend pipeline or in that
+buffer, or when the buffer and a retiring write-back both need its bank. A
+quad with its discard flag set writes nothing.
 
 Depth is written before shading. A shader that can discard must therefore run
 with depth writes off, and the reference model does the same.
@@ -205,7 +247,12 @@ FIFO. When it reaches a bin end, it waits for the blend pipeline to empty and
 starts resolve with the back copy's base. Resolve reads banks 0 and 1 and
 banks 2 and 3 on alternate cycles and writes the bin as 16 KB of 256-bit
 beats, four bursts of 128 beats, in 512 cycles while ``axi_wready`` stays
-high.
+high. The beat stream runs on credits. ``rop_resolve`` holds four (its W
+output register and a three-entry FIFO), and the color unit issues a bank
+read only while it holds one, so every beat in flight when ``axi_wready``
+falls has a slot. Each burst address goes out on AW as soon as the one
+before it is accepted, independently of the beats, so W beats may lead their
+address.
 
 The clear of the color buffer is merged with resolve. When the drain reaches
 the next bin start with its clear flag while resolve is running, each word
@@ -217,58 +264,37 @@ the clear is done, with or without a clear flag. While resolve holds the color
 banks, the drain waits without raising the stall, so the reorder buffer keeps
 filling until it is almost full.
 
-The depth clear writes the clear depth into all 256 words of the three depth
-banks in 256 cycles. It starts after the last depth write of the previous bin
-and ends before the bin-start marker is pushed on.
-
 Expected rate
 ~~~~~~~~~~~~~
 
 A bin holds 1024 quads, so a bin of depth complexity d draws 1024d quads.
-With 4 lanes the blend retires one quad per cycle, and the figure the limits
-hold is this in-bin rate, which must reach 90% of the lanes' peak.
+With 4 lanes the blend retires one quad per cycle. The limits hold the in-bin
+rate, which must reach 90% of the lanes' peak.
 
-Each bin end idles the blend while resolve runs (512 cycles with
-``axi_wready`` high) plus the few cycles in which the blend pipeline empties.
-The front end keeps working during that time until the reorder buffer and the
-quad queue are full, which takes about 142 cycles. Counting those cycles as
-recovered gives the estimate of
-
-::
-
-   sustained rate = 1024d / (1024d + 370)  quads per cycle
-
-It holds for a bin end that finds the reorder buffer and the queue empty, for
-example the first bin after an idle period. Between two bins drawn back to
-back at full rate, the buffers stay full, because the front end and the blend
-both run at one quad per cycle and neither can catch up. Each bin end then
-costs the full resolve, and the rate is close to
+Blend is idle while resolve holds the color banks (512 cycles per bin with
+``axi_wready`` high), and the front end cannot make up that time, because it
+and the blend both run at one quad per cycle. Between bins drawn back to back
+the sustained rate is therefore about the in-bin rate times
 
 ::
 
-   sustained rate = 1024d / (1024d + 512 + k)  quads per cycle
+   1024d / (1024d + 512)
 
-with k a few cycles of blend-pipeline drain and hand-over. The workload
-reports both the in-bin rate and the whole-run rate, and the whole-run figure
-is expected between these two values.
+and a whole run loses a few hundred cycles more before its first quad is
+blended.
 
 .. list-table::
    :header-rows: 1
 
    * - Depth complexity d
-     - 1024d / (1024d + 370)
      - 1024d / (1024d + 512)
    * - 1
-     - 0.73
      - 0.67
    * - 2
-     - 0.85
      - 0.80
    * - 4
-     - 0.92
      - 0.89
    * - 8
-     - 0.96
      - 0.94
 
 With 2 lanes the blend takes two cycles per quad, and the rate is
@@ -280,15 +306,15 @@ State copies
 The static state (depth compare and write enable, blend factors, clear color,
 clear depth and resolve base) is written over AHB on ``hclk`` and crosses into
 ``clk`` as a held word with a four-phase request and acknowledge in
-``rop_state_cdc``. Any register write marks the whole set dirty, and the whole
-set is sent. The core keeps the pending copy and ``state_valid``. The front
-copy (compare function, depth write enable, clear depth) and the back copy
-(blend factors, clear color, resolve base) of a bin are both taken from the
-pending copy when its bin start passes setup. The front copy travels with the
-bin-start marker and is latched in ``rop_depth`` when the marker reaches it,
-and the back copy waits in setup's FIFO until the drain reaches the bin's
-start. A bin therefore uses one state set throughout, even while the previous
-bin's quads are still in the shader cluster.
+``rop_state_cdc``. A write to any of the five state registers marks the whole
+set dirty, and the whole set is sent. The core keeps the pending copy and
+``state_valid``. The front copy (compare function, depth write enable, clear
+depth) and the back copy (blend factors, clear color, resolve base) of a bin
+are both taken from the pending copy when its bin start passes setup. The
+front copy travels with the bin-start marker and is latched in ``rop_depth``
+when the marker reaches it, and the back copy waits in setup's FIFO until the
+drain reaches the bin's start. A bin therefore uses one state set throughout,
+even while the previous bin's quads are still in the shader cluster.
 
 Memories
 --------
@@ -364,23 +390,25 @@ Clocks, resets and modes
        directly as the synchronous reset of every ``hclk`` flop
 
 Apart from the two flops of the reset synchronizer, every flop resets
-synchronously, because ASAP7 has no scan flop with an asynchronous reset. Datapath registers have no reset, and every valid, control
-and state flop has one. The fabric flops take ``ahb_hresetn`` directly rather
-than through a synchronizer, so the first address phase after the reset is
-sampled by logic that is already out of reset.
+synchronously, because ASAP7 has no scan flop with an asynchronous reset.
+Datapath registers have no reset, and every valid, control and state flop has
+one. The fabric flops take ``ahb_hresetn`` directly rather than through a
+synchronizer, so the first address phase after the reset is sampled by logic
+that is already out of reset.
 
 A reset of ``clk`` alone abandons the bin in flight, empties the reorder
-buffer and returns the core's state copies to their defaults. After it,
-``rop_prim_in`` takes the first word as a header, because the binning unit is
-reset with the core and restarts at a record boundary, and drops whole records
-up to the next bin start, which it takes. Resolve thus runs only
-for a bin whose start was seen since the reset. The fabric side sees the synchronized "core has state" bit at 0 and sends its
-whole register set again, and ``prim_ready`` stays low on a bin-start header
-until that set has arrived. The synchronizer of that bit resets to 1, so a
-reset of ``hclk`` alone sends nothing. It returns the registers to their
-defaults and leaves the core running on its copies. After a fabric reset the
-fabric side waits for the acknowledge to fall before its first request. The
-interface specification gives the outcome of each reset at the ports.
+buffer and returns the core's state copies to their defaults. The fabric side
+sees the synchronized "core has state" bit at 0 and sends its whole register
+set again, and ``prim_ready`` stays low until that set has arrived. The
+binning unit is reset with the core and restarts at a record boundary, so
+``rop_prim_in`` then takes the first word as a header and drops whole records
+up to the next bin start, which it takes. Resolve thus runs only for a bin
+whose start was seen since the reset. The synchronizer of the "core has
+state" bit resets to 1, so a reset of ``hclk`` alone sends nothing. It returns
+the registers to their defaults and leaves the core running on its copies.
+After a fabric reset the fabric side waits for the acknowledge to fall before
+its first request. The interface specification gives the outcome of each
+reset at the ports.
 
 Modes are ``func`` and ``shift``. ``shift`` runs both clocks at 100 MHz with
 ``scan_en`` held at 1. The design is full scan with clock gating throughout,
@@ -411,66 +439,49 @@ Size
 ~~~~
 
 The L has an area of 2a x a - a x a/2 = 1.5 a\ :sup:`2`. Utilization counts
-cells and macros over that area.
+cells and macros over that area. The ten macros take 10,674 um\ :sup:`2`
+(9,831 for the seven 256x128 and 843 for the three 128x64).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Area (um\ :sup:`2`)
-   * - 50,000 cells at about 0.15 um\ :sup:`2`
-     - 7,500
-   * - 7 x ``fakeram_256x128`` at 16.72 x 84.0
-     - 9,831
-   * - 3 x ``fakeregfile_128x64`` at 8.36 x 33.6
-     - 843
-   * - Total
-     - 18,174
-   * - At 52% utilization
-     - 34,950
-
-This gives a\ :sup:`2` = 34,950 / 1.5 = 23,300 um\ :sup:`2` and
-a = 152.6 um, about 153 um. At a = 153 um the L's area is 35,114 um\ :sup:`2`
-and the utilization 51.8%, and the cells alone fill 31% of the area left
-beside the macros. The macro row below needs slightly more, so the floorplan
-takes the larger of the two sides and rounds it up to a step of two rows
-(0.54 um). With the estimated area that gives a = 153.36 um, an outline of
-306.72 x 153.36 um and 51.5% utilization. The outline is set again from
-measured area at RTL freeze.
+The floorplan takes the larger of two sides and rounds it up to a step of two
+rows (0.54 um): the side at which cells and macros fill 52% of the L, and the
+width of the macro row. With the cell area of the trial synthesis, 52% alone
+gives a = 145.7 um. The macro row needs 153.58 um, so it sets a = 153.90 um
+and an outline of 307.80 x 153.90 um, and the starting utilization comes out
+at 46.7%, short of the 52% target. The floorplan check passes a starting
+utilization under the target only while the macro row sets the side. At RTL
+freeze the side is fixed in the flow settings.
 
 Macro row
 ~~~~~~~~~
 
 The 256x128 macros are 84 um tall and do not fit the lower band (a/2 =
-76.5 um). All seven stand in one row along the north edge of the west half,
-in the order D0 D1 D2 C0 C1 C2 C3 from x = 0. They are placed R0 or MY in
-pairs that face each other across 8 um pin channels (D0 and D1, D2 and C0, C1
-and C2). C3 faces east into a 12 um channel that ends on the notch's
-east-facing edge, where ``disp_*`` enters. Every channel opens south onto one
-logic band (y below a - 84 = 69 um) that runs from the west pins to x = 2a, so
-no unit's traffic crosses a macro. Rows in the pin channels are under 14 um
-wide, so they get taps by script, or are blocked with their logic placed at the
-channel mouths.
-
-The row is the floorplan's binding constraint.
+77 um). All seven stand in one row along the north edge of the west half, in
+the order D0 D1 D2 C0 C1 C2 C3 from x = 0. They are placed MY or R0 in pairs
+that face each other across 8 um pin channels (D0 and D1, D2 and C0, C1 and
+C2). C3 faces east into a 12 um channel that ends on the notch's east-facing
+edge, where ``disp_*`` enters. The row's top stays under the core's north
+edge on a 2.16 um grid, which puts its bottom at y = 69.12 um. Every channel
+opens south onto one logic band below it that runs from the west pins to
+x = 2a, so no unit's traffic crosses a macro. Rows in the pin channels are
+under 14 um wide, and the tap script places a tap in every one of them.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Width (um)
+   * - Core margin at the west edge
+     - 0.54
    * - 7 macros at 16.72 um
      - 117.04
    * - 3 shared pin channels at 8 um
      - 24.00
-   * - C3's channel toward ``disp_*`` at 12 um
+   * - C3's channel toward ``disp_*``
      - 12.00
    * - Row
-     - 153.04
+     - 153.58
 
-The row is 0.04 um wider than the 153 um that utilization alone would give,
-so the row sets a. The floorplan stops with an error when C3's channel comes
-out under 12 um.
+The floorplan stops with an error when C3's channel comes out under 12 um.
 
 The three reorder macros stand in the lower band under the notch's
 north-facing edge, next to the shaded-return pins. Setup sits near the
@@ -485,40 +496,45 @@ Pins
    :header-rows: 1
 
    * - Edge
-     - Length at a = 153 um
      - Interfaces
      - Pins
+     - Layer
+     - Pitch (um)
    * - west, x = 0
-     - 153
      - clocks and resets, ``prim_*``, ``ahb_*``, ``scan_*``
      - 190
+     - M4
+     - 0.336
    * - notch, east-facing, x = a
-     - 76.5
      - ``disp_*``
      - 66
+     - M4
+     - 0.48
    * - notch, north-facing, y = a/2
-     - 153
      - ``shd_*``
      - 138
+     - M5
+     - 0.96
    * - south, y = 0, x = a..2a
-     - 153
      - ``axi_*``
      - 305
+     - M5
+     - 0.432
 
-D0 stands against the west edge from y = 69 um up, so the west pins share the
-69 um below it. That is 0.36 um per pin, about seven tracks of a horizontal
-pin layer (M4 pitch 48 nm), and the densest edge. The south edge has 0.50 um
-per pin. The pin order on each edge is set by the pin placement script and
-listed in the interface specification.
+D0 stands against the west edge from y = 69.12 um up, so the west pins share
+the edge below it. At seven M4 tracks per pin, with a gap of 1.44 um between
+the three groups, they take 67.7 um of the 68.0 um below D0's halo, which
+makes the west edge the densest. The pins on M5 step over the M5 power
+straps. The pin placement script stops with an error when an edge runs out of
+room. The pin order is listed in the interface specification.
 
 Power grid
 ~~~~~~~~~~
 
-Signals route on M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps (M5
-over the macros reaches their M4 pins), an M8 and M9 mesh, and M7 straps or
-stacked vias that tie M6 to M8, because M6 and M8 both run horizontally and
-would otherwise meet only where straps happen to overlap. The supply pins are
-on M9.
+Signals route on M2 to M7. Power uses M1 and M2 rails, M5 and M6 straps (M5
+over the macros reaches their M4 pins), M7 straps, and an M8 and M9 mesh. M6
+and M8 both run horizontally and would otherwise meet only where straps happen
+to overlap, so the M7 straps tie them together. The supply pins are on M9.
 
 Timing budgets
 --------------
@@ -590,8 +606,8 @@ side, ``stall_q`` drives clock-gate enables. A gate's enable is checked against
 the gate's own clock, which arrives earlier than the gated flops' clock by the
 branch's insertion delay, so these paths lose that difference from the 920 ps.
 
-The coefficient broadcast from the setup registers to the sixteen pixel
-evaluators is a single-cycle path across the rasterizer. Stall and broadcast
+The broadcast from the fine raster's coefficient copy to the sixteen pixel
+evaluators is a single-cycle path within the fine raster. Stall and broadcast
 close without multicycle or false-path exceptions.
 
 Crossings
@@ -618,57 +634,119 @@ SLVT cells are at most 28% of all cells. LVT is unrestricted.
 Verification
 ------------
 
-The specification and a SystemVerilog reference model come before the RTL.
 The ordering rules of the dispatch, return and drain protocol and of the
-stall pipeline are model-checked in Murphi before ``rop_rob``,
-``rop_dispatch`` and ``rop_stall`` are written, as described in the protocol
-models document. The self-checking top-level testbench compares every resolved
-bin bit for bit with the model and checks that every allocated tag is sent
-exactly once.
+stall pipeline were model-checked in Murphi before ``rop_rob``,
+``rop_dispatch`` and ``rop_stall`` were written, as described in the protocol
+models document. The self-checking top-level testbench compares every
+resolved bin bit for bit with a SystemVerilog reference model. It checks that
+every expected quad is sent once, with the triangles in record order, that
+tags follow allocation order with one entry per bin marker, and that no tag
+is sent again while it is outstanding. In every run it also checks at the
+ports that ``disp_data`` holds while ``disp_ready`` is low and that no new
+quad appears on the second edge after a cycle with ``disp_ready`` low. The
+testbench has nine runs.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 82
 
    * - Run
-     - Stimulus
+     - Stimulus and checks
    * - ``workload``
-     - several consecutive bins of depth complexity four or more, printing
-       ``FIGURE bin_quads_per_kcycle``, ``FIGURE run_quads_per_kcycle`` and
-       ``FIGURE blend_lanes``
+     - four bins of depth complexity about 5.5 in full-tile layers and random
+       triangles, with the rate figures below and a check that every bin is
+       written in 512 cycles while ``axi_wready`` is high
    * - ``backpressure``
-     - random backpressure on dispatch and resolve, with one-cycle dips of
-       ``disp_ready``
+     - random backpressure on dispatch, returns and resolve, one-cycle dips
+       of ``disp_ready``, malformed records and records hidden behind them
    * - ``core_reset``
-     - core reset in mid-record and in mid-burst, and a bin start in the first
-       cycle after the reset
+     - core reset in mid-record, in mid-burst and in a resolve with a merged
+       clear, each with a bin start waiting in the first cycle after it, then
+       both resets, a failed write response and stray returns up to the
+       counter's saturation
    * - ``fabric_reset``
-     - fabric reset in mid-bin, and an AHB write and read in the first cycle
-       after the reset
+     - register defaults, byte lanes and ignored writes, and fabric resets in
+       mid-traffic with a read or a write in the first cycle after each
    * - ``depth``
-     - flat planes at depth 0.9 and 1.0, and steep slopes far from the origin
+     - every compare function, writes off, flat planes at depth 0.9 and 1.0,
+       clamping ramps, steep planes with vertex 0 far from the bin, and depths
+       one bit away from the stored value in every byte
    * - ``blend``
-     - the four blend factors, with discarded quads
+     - all 16 factor pairs and alphas 0, 1, 127, 128, 254 and 255, with
+       discarding shaders and depth writes off on every second pair
    * - ``fill_rule``
-     - the top-left rule on shared edges, and coordinates near the screen
-       limits
+     - the top-left rule on shared edges and fans, degenerate, sliver and
+       off-bin triangles, coordinates at +-4096 pixels, and short bins back
+       to back
    * - ``state_change``
-     - consecutive bins with different compare, blend and base, and a bin
-       without a clear
+     - consecutive bins with different compare, blend, clear values and base,
+       each set written while the previous bin's quads are at the shader, and
+       bins without a clear
+   * - ``protocol``
+     - the protocol models' cases at full size, listed in the protocol models
+       document
 
-``bin_quads_per_kcycle`` counts the quads blended per 1000 cycles while a bin
-is drawn, from each bin's first blended quad to its last, summed over the
-bins. ``run_quads_per_kcycle`` counts the same over the whole run, from the
-first primitive word to the last resolve beat. The limits hold the in-bin rate
-to 90% of the lanes' peak (250 quads per 1000 cycles per lane).
+``bin_quads_per_kcycle`` is the in-bin rate. It counts the quads of each bin
+that are not discarded, per 1000 cycles, from the bin's first shaded return
+(or the last resolve beat of the bin before, if that is later) to the bin's
+first resolve beat, summed over the bins. ``run_quads_per_kcycle`` counts the
+same quads over the whole run, from the first primitive word to the last
+resolve beat. The ``workload`` run fails when the in-bin rate is below 90% of
+the lanes' peak (225 quads per 1000 cycles per lane, 900 with 4 lanes).
 
 The project's own scripts measure what sign-off does not: utilization over the
 L, the SLVT share, scan shift through every chain, a four-state check that no
 control output is unknown after reset, clock skew and insertion delay.
 
-Open points
------------
+Results
+-------
 
-The following points are not settled yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 28 24
 
-* The expected whole-run rate lies between the two formulas above. The
-  workload run decides it.
+   * - Figure
+     - Target
+     - Measured
+     - Source
+   * - Cells, ``BLEND_LANES`` = 4
+     - about 50,000
+     - about 40,300
+     - trial synthesis
+   * - In-bin rate (quads per 1000 cycles)
+     - 900 or more
+     - 961 (948 to 974 over seeds 1 to 10)
+     - ``workload`` run
+   * - Whole-run rate (quads per 1000 cycles)
+     -
+     - 874 (863 to 884 over seeds 1 to 10)
+     - ``workload`` run
+   * - Starting utilization
+     - 52%
+     - 46.7%, a miss set by the macro row
+     - floorplan
+   * - SLVT share
+     - 28% at most
+     - under 8%
+     - placed netlist
+   * - Setup slack at SS
+     - 0 or more
+     - +35 ps (estimate)
+     - layout run r2, sign-off
+   * - Hold slack at FF
+     - 0 or more
+     - +9 ps (estimate)
+     - layout run r2, sign-off
+   * - Static IR drop
+     - 3% at most
+     - 2.4%
+     - layout run r2, sign-off
+   * - Power
+     -
+     - 72 mW (estimate)
+     - layout run r2, sign-off
+
+The rates come from the default seed, with the range over ten seeds in
+parentheses. The timing and power figures of r2 rest on the typical-only SRAM
+views and are estimates. r2 also failed sign-off's routing, LVS, DRC and
+electrical checks, whose causes and fixes are recorded with the layout runs.
