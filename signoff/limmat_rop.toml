@@ -73,5 +73,5 @@ reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY both do not, so
 
 [[allow]]
 what = "constant_output"
-names = ["axi_awlen", "ahb_hresp", "ahb_hreadyout"]
-reason = "every burst is 128 beats, and the register slave never waits or errs"
+names = ["axi_awlen", "ahb_hresp", "ahb_hreadyout", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_awaddr[8]", "axi_awaddr[9]", "axi_awaddr[10]", "axi_awaddr[11]"]
+reason = "every burst is 128 beats of 32 bytes at a 4 KB boundary, and the register slave never waits or errs"
