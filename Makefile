@@ -44,7 +44,7 @@ $(BUILD)/synth.v.sha: $(BUILD)/synth.stamp
 	@:
 
 # Layout stages, each reading the database of the stage before
-LAYOUT_LIBRARY := flow/lib.tcl flow/settings.tcl
+LAYOUT_LIBRARY := flow/lib.tcl flow/settings.tcl $(PNR_HOOKS)
 STAGES := 1_floorplan 2_macros 3_taps 4_pdn 5_pins 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
   10_cts 11_cts_repair 12_global_route 13_fill 14_detail_route 15_final
 stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
@@ -145,7 +145,9 @@ ci:
 
 # Sign-off: the command on the final layout, then the project's own checks of what it does not
 # measure. Every step runs even when one before it failed, and the count comes at the end.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff-run scan-shift check-final-floorplan check-clocks final-cells xcheck-final
 
 signoff:
@@ -161,7 +163,7 @@ signoff:
 	[ $$failed -eq 0 ]
 
 signoff-run: $(BUILD)/15_final.gds $(BUILD)/synth.v.sha
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Scan shift through every chain of the final netlist, and its own test on a netlist with one chain
 # whose second flop never shifts
@@ -222,6 +224,10 @@ xcheck:
 xcheck-final: $(BUILD)/15_final.odb.sha
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck NETLIST=$(BUILD)/15_final.v
 
+# Picture of the final layout for the README (runs/layout.png, committed with this generator)
+layout-picture: $(BUILD)/15_final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/15_final.gds --output runs/layout.png --width 800
+
 # Tests of the sign-off scripts, each on its bad input
 test-signoff-checks: test-scan-shift test-check-utilization test-check-clocks test-netlist-report
 
@@ -229,8 +235,27 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: FORCE synth floorplan place gds signoff signoff-run scan-shift test-scan-shift check-final-floorplan test-check-utilization check-clocks test-check-clocks final-cells xcheck xcheck-final test-signoff-checks early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model flow-ci ci clean-flow
+.PHONY: FORCE synth floorplan place gds signoff signoff-run scan-shift test-scan-shift check-final-floorplan test-check-utilization check-clocks test-check-clocks final-cells xcheck xcheck-final layout-picture test-signoff-checks early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model flow-ci ci clean-flow
 .DELETE_ON_ERROR:
 
 print-%:
 	@echo $($*)
+
+# Hand-off views: the final GDS, DEF, netlist and SPEF, the LEF abstract, a timing model for each
+# corner (one session a corner) and the constraints as read
+VIEW_LIBS_slow = $(SLOW_CORNER_LIB_FILES)
+VIEW_LIBS_typical = $(TYPICAL_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_CORNER_LIB_FILES)
+
+$(BUILD)/views.stamp: $(BUILD)/15_final.odb.sha $(call hash,flow/views.tcl $(SDC_FILES))
+	@mkdir -p $(BUILD)/views $(LOG_DIR)
+	$(foreach corner,slow typical fast,VIEW_CORNER=$(corner) VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))" \
+	  $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_$(corner).log 2>&1 || { tail -20 $(LOG_DIR)/views_$(corner).log; exit 1; };)
+	cp $(BUILD)/15_final.gds $(BUILD)/views/$(TOP).gds
+	cp $(BUILD)/15_final.def $(BUILD)/views/$(TOP).def
+	cp $(BUILD)/15_final.v $(BUILD)/views/$(TOP).v
+	cp $(BUILD)/15_final.spef $(BUILD)/views/$(TOP).spef
+	@touch $@
+
+views: $(BUILD)/views.stamp
+.PHONY: views

@@ -9,6 +9,9 @@ set_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_constraints
 
+# A buffer on every port but the clocks, so that no port meets logic directly; the repairs keep them.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -23,12 +23,14 @@ proc bits {name width} {
 # Edges: west (x = 0, going north), east (x = a, going north), south (y = 0, going east) and north
 # (y = a/2, going east). Pins on M5 step over the power straps, which stand on the same layer.
 proc place_edge {edge layer names start pitch} {
-  global pin_depth side half m5_straps
+  global pin_depth side half m5_straps core_margin
   set track 0.048
   set offset 0.012
+  # The grid counts the strap offset from the core's edge to the middle of the VDD strap, and the VSS
+  # strap follows it; pins keep 0.1 um from either.
   lassign $m5_straps strap_width strap_spacing strap_pitch strap_offset
-  set strap_start [expr {$strap_offset - 0.1}]
-  set strap_end [expr {$strap_offset + 2 * $strap_width + $strap_spacing + 0.1}]
+  set strap_start [expr {$core_margin + $strap_offset - $strap_width / 2 - 0.1}]
+  set strap_end [expr {$core_margin + $strap_offset + 1.5 * $strap_width + $strap_spacing + 0.1}]
   set at $start
   foreach name $names {
     set position [expr {$offset + round(($at - $offset) / $track) * $track}]

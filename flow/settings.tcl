@@ -76,3 +76,55 @@ set scan_band 10.8
 # Placement
 set place_density 0.62
 set place_seed 1
+
+# Clock tree
+# The tree is built of LVT buffers only, so that no branch inverts, and its wires are estimated on M5,
+# where the router puts the trunks, rather than with the platform's average clock wire.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 20
+set clock_sink_slew 60
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_leaves 4
+set macro_clock_levels 2
+
+# Limits of the finished trees (ps): the spread of the register clock arrivals, which stays within
+# twice the port registers' window, and the latest arrival at each corner
+set clock_skew_limit 60
+set clock_latency_limit {slow 350 fast 230}
+
+# Repair behind the tree (ps)
+# Sign-off times hold with extracted wires one corner at a time, which reads a few ps worse than the
+# estimate here, so hold is repaired with a margin.
+set setup_margin 10
+set hold_margin 10
+
+# Electrical repair behind the tree keeps this share of each slew and capacitance limit in hand
+# (percent), since extracted wires load some nets more than the estimates do. It runs again after
+# setup repair, whose new buffers can break a limit.
+set slew_margin 20
+set cap_margin 10
+
+# Global route
+# Detailed routing starts only above this setup slack (ps).
+set route_setup_floor -20
+
+# Cut layer above the macros' pins, kept free of vias this far (um) on both sides of each pin edge
+set macro_pin_cut_layer V4
+set macro_pin_cut_reach 0.1
+
+# Fill
+# Decaps first, largest first, then plain fillers for the last sites, each in the flavour of its
+# neighbours so that the threshold implants stay continuous
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# Port registers within this window around their clock's mean arrival: percent of the period, ps
+set port_window_pct 5
+set port_window_ps 30

@@ -77,13 +77,14 @@ if {[llength $polygon] != 12 || $expected ni $rotations} {
 }
 result outline $faults [format "a = %.3f um" [um $side]]
 
-# Utilization over the L, from the cells, taps and macros placed in it
+# Utilization over the L, from the cells, taps and macros placed in it (decaps and fillers aside)
 set l_area [expr {1.5 * [um $side] * [um $side]}]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

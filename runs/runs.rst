@@ -1,0 +1,57 @@
+Layout runs
+===========
+
+One line for each run of the layout flow that decided something. Slack is in ps, from the flow's
+own extraction with the slow and the fast corner loaded, or from sign-off where marked (s/o).
+Overflow is the global route's at its end. Markers are the router's own count, and for runs that
+went through sign-off also its routing check and the DRC deck's markers outside the stock set.
+Area is the design area, cells and macros, without decaps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Markers / DRC
+     - Area (um2)
+   * - r1
+     - layout_r1_first_route
+     - detailed route, fill after it
+     - +26.3
+     - 0
+     - +5.4
+     - 0
+     - 1,225 / not run
+     - 18,134
+   * - r2
+     - layout_r2_first_signoff
+     - GDS, full sign-off
+     - +34.9 (s/o)
+     - 0
+     - +9.3 (s/o)
+     - 0
+     - 1,225, 791 (s/o) / 6
+     - 18,134
+   * - r3 (run C)
+     - layout_r3_pin_keepout
+     - GDS
+     - +25.5
+     - 0
+     - +9.7
+     - 0
+     - 434 / not run
+     - 18,155
+   * - r3 (run D)
+     - layout_r3_pin_keepout
+     - GDS
+     - +45.3
+     - 0
+     - +5.2
+     - 0
+     - 434 / not run
+     - 18,126
