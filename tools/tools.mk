@@ -10,8 +10,10 @@ SIM_VERSION := poppy 2026-12-14
 export SYNTH_EFFORT := medium
 SYNTH_RUN = gatesyn --run-record $(REPORTS_DIR)/synth.run.json tools/synth.tcl
 
-# Layout: each stage is one Tcl script of OpenROAD commands, run in a fresh session.
+# Layout: each stage is one Tcl script of OpenROAD commands, run in a fresh session. Options that only
+# laypnr has come from the hook file.
 PNR_RUN = laypnr -no_init -no_splash -threads $(NUM_CORES) -exit
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Version check of the installed tools, and of the sign-off command that CI calls
 tool-versions:
