@@ -2,9 +2,9 @@
 
 # Floorplan
 # The side a of the L is found from the netlist's area at this utilization, and is never less than the
-# macro row needs. A fixed value in outline_side overrides it once the outline is frozen.
+# macro row needs. The outline is frozen with the RTL, at the side that the macro row sets.
 set utilization 0.52
-set outline_side {}
+set outline_side 153.90
 set site asap7sc7p5t
 set side_step 0.54
 set core_margin 0.54
@@ -96,10 +96,10 @@ set clock_skew_limit 60
 set clock_latency_limit {slow 350 fast 230}
 
 # Repair behind the tree (ps)
-# Sign-off times hold with extracted wires one corner at a time, which reads a few ps worse than the
-# estimate here, so hold is repaired with a margin.
+# Hold reads about 5 ps worse on extracted wires after routing than on the estimates here, so hold is
+# repaired with a margin.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # Electrical repair behind the tree keeps this share of each slew and capacitance limit in hand
 # (percent), since extracted wires load some nets more than the estimates do. It runs again after
