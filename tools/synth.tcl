@@ -20,6 +20,10 @@ set_reset_inputs {rst_n ahb_hresetn}
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Registers keep the names and the polarity of the RTL's, so that sign-off pairs every one of them with
+# its source; left free, synthesis stores some complemented or joined, which the RTL check cannot pair.
+set_register_policy keep
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $results/synth_stages
 
 report_cell_usage > $reports/synth_stat.txt
