@@ -150,11 +150,16 @@ SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff-run scan-shift check-final-floorplan check-clocks final-cells xcheck-final
 
+# The layout is built once, and every step then judges that same layout, even where a source
+# changes meanwhile.
+PINNED_LAYOUT = -o $(BUILD)/synth.v.sha -o $(BUILD)/15_final.odb.sha -o $(BUILD)/15_final.gds
+
 signoff:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds || { echo "signoff: no GDS to judge"; exit 1; }
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then passed=$$((passed + 1)); result=pass; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(PINNED_LAYOUT) $$step; then passed=$$((passed + 1)); result=pass; \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAIL; fi; \
 	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \

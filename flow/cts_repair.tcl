@@ -15,9 +15,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 check_constraints
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 

@@ -13,7 +13,7 @@ check_constraints
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup
 global_connect
 

@@ -13,6 +13,9 @@ detailed_route -output_drc [file join $::env(REPORTS_DIR) 14_route_drc.rpt] -dro
 # ASAP7's technology LEF has no antenna rules, so this check finds nothing by construction. It stays
 # so that a platform with rules stops here.
 set antennas [check_antennas -report_file [file join $::env(REPORTS_DIR) 14_antenna.rpt]]
+if {$antennas > 0} {
+  error "detailed route: $antennas antenna violations"
+}
 
 # Markers left by the router, by type and layer. Sign-off's routing check judges them; they are
 # counted here so that each run records them.

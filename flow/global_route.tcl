@@ -33,9 +33,9 @@ estimate_parasitics -global_routing
 report_stage_timing 12_global_route_before_repair
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement

@@ -203,6 +203,20 @@ proc check_supplies {} {
   }
 }
 
+# Electrical repair of every net. The constraints hold the test enable by case analysis, which
+# leaves its tree out of timing and so out of repair, while its slew limits stand all the same; the
+# hold is lifted for this repair alone.
+proc repair_electrical {args} {
+  global case_ports
+  foreach {port value} $case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design {*}$args
+  foreach {port value} $case_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # Cells whose masters may not be used by any repair
 proc set_dont_use_cells {} {
   set_dont_use $::env(DONT_USE_CELLS)

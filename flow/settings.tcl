@@ -14,6 +14,8 @@ set clock_layers M4-M7
 # Timing
 # rst_n is asynchronous: it carries no input delay, and set_max_delay bounds its paths.
 set async_inputs {rst_n}
+# Ports that the functional constraints hold by case analysis, with their value
+set case_ports {scan_en 0}
 
 # Macros
 # The 256x128 row runs west to east along the north edge, in pairs that face each other across a pin

@@ -39,6 +39,7 @@ def main():
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.set_config("cell-box-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     view.max_hier()
     box = view.cellview(index).cell.dbbox()
     view.zoom_box(box)
