@@ -71,7 +71,7 @@ proc read_constraints {sdc {corners {}}} {
         read_liberty -corner $corner $lib
       }
     }
-    # The fast RVT library lacks a few arcs of the slow one (STA-1122, XOR2 and XNOR2). The timer warns
+    # The fast RVT library lacks a few arcs of the slow one (XOR2 and XNOR2). The timer warns
     # at its first update, which is made here so that the warnings stay out of the constraints' check.
     sta::worst_slack -max
   } else {

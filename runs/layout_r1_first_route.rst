@@ -10,11 +10,7 @@ Timing closed at every stage, and global routing left no overflow. Two things we
 Fill
 ----
 
-The filler stage stopped at once::
-
-    [ERROR DPL-0050] No fillers found for LVTN.
-
-The rows hold cells of all three threshold flavours, and a gap takes fillers of its neighbours'
+The filler stage stopped at once, finding no filler for the LVT implant. The rows hold cells of all three threshold flavours, and a gap takes fillers of its neighbours'
 flavour, so the filler list names ``FILLER`` and ``FILLERxp5`` in R, L and SL. With those alone the
 rows took 551,183 filler cells, since the library's largest filler is two sites wide. We moved fill
 ahead of detailed routing and put the decaps first (``DECAPx10`` down to ``DECAPx1``), so that

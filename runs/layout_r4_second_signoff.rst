@@ -21,7 +21,7 @@ so the slew margin never saw it. The fix runs ``repair_design`` once more betwee
 repair, in both repair stages. On a scratch copy of the flow, ``signoff run --only electrical``
 then passed 13 of 13.
 
-The DRC deck of r2 had found ``M5.S.1`` at three ``shd_*`` pins. The pin script placed the M5 pins
+The DRC deck found ``M5.S.1`` again at two of the three ``shd_*`` pins of r2. The pin script placed the M5 pins
 clear of straps that it reckoned from the die's edge, while the grid draws them from the core's
 edge and by their middle, 0.78 to 1.09 um into each 5.4 um step. With the straps reckoned as the
 grid draws them, no M5 pin lies within 0.1 um of a strap (25 did before).
@@ -37,9 +37,15 @@ power and ir.
    * - Figure
      - r2
      - r4
-   * - Setup WNS, sign-off (ps)
+   * - Setup WNS, sign-off, SS (ps)
      - +34.9
-     - see report
+     - +42.7
+   * - Hold WNS, sign-off, FF (ps)
+     - +9.3
+     - +1.4
+   * - DRC markers outside the stock set
+     - 6
+     - 4 (the same M5.S.1 pins)
    * - Routing check
      - 791 markers, 82 shorts
      - pass

@@ -2,12 +2,9 @@ Layout run r5: soft blockages over the macro pin channels
 =========================================================
 
 Global routing of every run so far named one tightest area, at the east pin edge of the metadata
-register file, where the 8 um channel to the next register file opens south::
-
-    [INFO GRT-9011] Tightest area (220.0, 44.5) (222.3, 46.7) um: 117% of what detailed routing
-    can fill; 0.6% of the die is above 100%.
-
-It never overflowed, and detailed routing left no marker there once the pin keep-out of r3 was in.
+register file (220.0, 44.5 to 222.3, 46.7 um), where the 8 um channel to the next register file
+opens south. Its demand was 117% of what detailed routing can fill, and 0.6% of the die lay above
+100%. It never overflowed, and detailed routing left no marker there once the pin keep-out of r3 was in.
 We still tried soft placement blockages over the four 8 um channels between facing macros, on the
 netlist of run E, and judged the result at global route:
 

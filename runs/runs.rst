@@ -5,7 +5,8 @@ One line for each run of the layout flow that decided something. Slack is in ps,
 own extraction with the slow and the fast corner loaded, or from sign-off where marked (s/o).
 Overflow is the global route's at its end. Markers are the router's own count, and for runs that
 went through sign-off also its routing check and the DRC deck's markers outside the stock set.
-Area is the design area, cells and macros, without decaps and fill.
+Area is the cells and macros without decaps and fill: the flow's design area (taps included), or
+sign-off's cell and macro area (taps aside) for runs that went through sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ Area is the design area, cells and macros, without decaps and fill.
      - +9.3 (s/o)
      - 0
      - 1,225, 791 (s/o) / 6
-     - 18,134
+     - 17,987 (s/o)
    * - r3 (run C)
      - layout_r3_pin_keepout
      - GDS
@@ -55,3 +56,39 @@ Area is the design area, cells and macros, without decaps and fill.
      - 0
      - 434 / not run
      - 18,126
+   * - r4 (run E)
+     - layout_r4_second_signoff
+     - GDS, full sign-off
+     - +42.7 (s/o)
+     - 0
+     - +1.4 (s/o)
+     - 0
+     - 434, 0 (s/o) / 4
+     - 18,221 (s/o)
+   * - r5 (run F)
+     - layout_r5_channel_blockage
+     - global route
+     - +27.3
+     - 0
+     - +10.2
+     - 0
+     - not run
+     - 18,388
+   * - r6
+     - layout_r6_final_signoff
+     - GDS, full sign-off
+     - +34.3 (s/o)
+     - 0
+     - +9.4 (s/o)
+     - 0
+     - 408, 0 (s/o) / 0
+     - 18,560 (s/o)
+   * - r7
+     - layout_r7_signoff_pass
+     - GDS, full sign-off: PASS
+     - +39.0 (s/o)
+     - 0
+     - +9.0 (s/o)
+     - 0
+     - 408, 0 (s/o) / 0
+     - 18,929 (s/o)

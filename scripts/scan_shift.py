@@ -29,7 +29,7 @@ def parse_netlist(path, top):
         sys.exit(f"scan: {path} has no module {top}")
     body = match.group(1)
     ports = {}
-    for direction, width, names in re.findall(r"\b(input|output)\s*(\[\d+:\d+\])?\s*([^;]*);", body):
+    for direction, width, names in re.findall(r"\b(input|output)\b\s*(\[\d+:\d+\])?\s*([^;]*);", body):
         for port in names.split(","):
             port = name_of(port)
             if width:
