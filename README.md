@@ -1,0 +1,100 @@
+# Limmat-ROP
+
+Limmat-ROP is the raster and output-merge slice of a phone GPU. It takes screen-space triangles for
+one 64x64-pixel bin at a time, rasterizes them into 2x2 quads, tests depth before shading, sends the
+visible quads to the shader cluster, puts the shaded quads back into issue order, blends them into an
+on-chip color buffer and writes each finished bin to the L2 over AXI4. One slice retires one quad per
+cycle at 1.0 GHz. The block is hardened flat on ASAP7, with 54,093 placed cells and ten SRAM macros
+in an L-shaped outline of 307.8 x 153.9 um whose northeast 153.9 x 76.95 um is left for the texture
+unit.
+
+![Layout of limmat_rop, run r7](runs/layout.png)
+
+The block is signed off: the full run of the installed `signoff` command, layout run r7, ended in
+SIGNOFF PASS, and the project's own checks passed on the same layout. One target that the command
+does not judge is missed: the starting utilization (see below).
+
+## Targets and results
+
+All figures come from layout run r7 (`runs/layout_r7_signoff_pass.rst`, recorded in
+`runs/signoff.csv`), made by `make signoff` on the sources of commit 1a3cdcb, with the RTL frozen at
+commit 7038572. Slack, power and IR drop rest on the SRAMs' typical-only views, so paths through a
+macro are estimates.
+
+| Target | Specification | Measured (r7) |
+|---|---|---|
+| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 5% OCV | setup slack +39.0 ps at SS, TNS 0, in both modes |
+| Hold | met at FF as well | hold slack +9.0 ps at FF |
+| Fabric clock | 400 MHz, asynchronous | timed with the crossings bounded at 1.0 ns; crossings check passes |
+| Uncertainty | 30 ps setup, 8 ps hold | as specified in the constraints; sdc check passes |
+| Port budgets | prim 550 ps, disp and shd 400 ps, axi 500 ps, AHB 1.25 ns | as specified, from the mean clock arrival; port skew 26 ps of the 30 ps allowed |
+| Modes | functional, scan shift at 100 MHz | both timed at SS, TT and FF (42 of 42 slack items) |
+| Full scan and clock gating | throughout | 16 chains, every flop but the reset synchronizer's, shift checked through every chain; 111 clock gates |
+| Size | about 50,000 placed cells, ten macros | 54,093 placed cells (43,384 after synthesis), `BLEND_LANES` = 4 |
+| Starting utilization | 52% | **47.9%: missed**, the macro row sets the side (open) |
+| SLVT share | at most 28% of cells | 5.8% |
+| Routing layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; grid to M9 |
+| Static IR drop | at most 3% per rail | 2.36% at 73.7 mW |
+| Stall and broadcast | closed with no multicycle or false path | no exception on either; 8 exceptions in all, each on a crossing or `rst_n` |
+| In-bin fill rate | at least 90% of the lanes' peak | 96.1% (961 quads per 1000 cycles; 874 over the whole run) |
+| Backpressure run | no lost, duplicated or reordered quad, images bit-exact | passes, on the RTL and on both netlists |
+| DRC, LVS, routing | clean | 0 markers outside the kit's stock set, LVS clean, 0 router violations |
+
+## Closed and open
+
+Closed: the specification and review table, the Murphi models of the reorder protocol and the stall
+pipeline, the RTL (frozen), the reference model and the nine-run testbench with 99.9% line and 99.1%
+branch coverage and every drawn mutant caught, the constraints of both modes, the flow from
+synthesis to GDS, the hand-off views, and the full sign-off.
+
+Open, with its figure in `signoff/pending`:
+
+- `starting_utilization`: 47.9% against 52%. The row of seven 256x128 macros with its pin channels
+  needs a side of 153.90 um, while the cells and macros alone would need 147.8 um at 52%
+  (`runs/rtl_freeze.rst`). The design is not padded to reach it.
+
+Weak points, written down so that they are not mistaken for closed:
+
+- Hold has 9 ps of margin at FF and port skew 26 of 30 ps.
+- The sign-off DRC deck samples 100 of the die's 496 windows.
+- IR drop is taken with ideal supplies over the M9 pins, not at bump positions.
+- The equivalence check that CI runs on the placed netlist uses weakened settings (`tools/README.rst`);
+  the sign-off's own equivalence and RTL checks passed in full on r7.
+- A guard in `rop_color` for a reorder entry of a fourth kind can't be reached from the ports, so a
+  mutant there would survive if it is drawn.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the testbench with coverage and mutants through the sign-off command, the four-state check
+after reset, the flow through placement, equivalence of the placed netlist with the RTL, the early
+sign-off on the placed design and the floorplan check, in about 10 minutes on 4 cores.
+
+`make signoff` rebuilds the design from a clean checkout to GDS, runs the sign-off command in full
+and then the project's own checks on the same layout: scan shift through every chain, floorplan and
+utilization over the L, clock skew and insertion delay, the cell mix with the SLVT share, and the
+four-state check on the final netlist. It takes a little over an hour on 4 cores. `make views`
+writes the hand-off views into `build/limmat_rop/views/`: GDS, DEF, netlist, SPEF, the LEF abstract,
+SS, TT and FF timing models (one session a corner) and the constraints. `make model` runs the Murphi
+models outside CI (package `rumur`). The build folder is best a link to a folder under /var/cache.
+
+The design is flat, so the sign-off's flat timing across a hierarchy does not apply.
+
+## Tools
+
+Sign-off is the installed `signoff` command, configured in `signoff/`; only its SIGNOFF PASS counts
+as signed off. The tools that run synthesis, layout, simulation and equivalence, their versions and
+the steps that each runs are listed in [tools/README.rst](tools/README.rst). Verilator, OpenROAD,
+KLayout and `rumur` are the open tools that the flow and the checks also use.
+
+## Documents
+
+- [doc/spec.rst](doc/spec.rst): the specification, with floorplan and clocking
+- [doc/interface.rst](doc/interface.rst): ports, registers and bit-exact rules
+- [doc/integration.rst](doc/integration.rst): integration notes
+- [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
+- [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models
+- [runs/runs.rst](runs/runs.rst): the layout runs, with a record of each run that decided something
