@@ -35,7 +35,7 @@ macro are estimates.
 | SLVT share | at most 28% of cells | 5.8% |
 | Routing layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; grid to M9 |
 | Static IR drop | at most 3% per rail | 2.36% at 73.7 mW |
-| Stall and broadcast | closed with no multicycle or false path | no exception on either; 8 exceptions in all, each on a crossing or `rst_n` |
+| Stall and broadcast | closed with no multicycle or false path | no exception on either; the 8 exceptions are the clock crossings, `rst_n` and the `scan_en` case analysis |
 | In-bin fill rate | at least 90% of the lanes' peak | 96.1% (961 quads per 1000 cycles; 874 over the whole run) |
 | Backpressure run | no lost, duplicated or reordered quad, images bit-exact | passes, on the RTL and on both netlists |
 | DRC, LVS, routing | clean | 0 markers outside the kit's stock set, LVS clean, 0 router violations |
