@@ -709,10 +709,10 @@ Results
      - Target
      - Measured
      - Source
-   * - Cells, ``BLEND_LANES`` = 4
+   * - Placed cells, ``BLEND_LANES`` = 4
      - about 50,000
-     - about 40,300
-     - trial synthesis
+     - 54,093 (43,384 after synthesis)
+     - layout run r7, sign-off
    * - In-bin rate (quads per 1000 cycles)
      - 900 or more
      - 961 (948 to 974 over seeds 1 to 10)
@@ -723,30 +723,30 @@ Results
      - ``workload`` run
    * - Starting utilization
      - 52%
-     - 46.7%, a miss set by the macro row
-     - floorplan
+     - 47.9%, a miss set by the macro row
+     - floorplan of run r7
    * - SLVT share
      - 28% at most
-     - under 8%
-     - placed netlist
+     - 5.8%
+     - final netlist of run r7
    * - Setup slack at SS
      - 0 or more
-     - +35 ps (estimate)
-     - layout run r2, sign-off
+     - +39.0 ps (estimate)
+     - layout run r7, sign-off
    * - Hold slack at FF
      - 0 or more
-     - +9 ps (estimate)
-     - layout run r2, sign-off
+     - +9.0 ps (estimate)
+     - layout run r7, sign-off
    * - Static IR drop
      - 3% at most
-     - 2.4%
-     - layout run r2, sign-off
+     - 2.36%
+     - layout run r7, sign-off
    * - Power
      -
-     - 72 mW (estimate)
-     - layout run r2, sign-off
+     - 73.7 mW (estimate)
+     - layout run r7, sign-off
 
 The rates come from the default seed, with the range over ten seeds in
-parentheses. The timing and power figures of r2 rest on the typical-only SRAM
-views and are estimates. r2 also failed sign-off's routing, LVS, DRC and
-electrical checks, whose causes and fixes are recorded with the layout runs.
+parentheses. The timing and power figures rest on the typical-only SRAM views
+and are estimates. Run r7 ended in SIGNOFF PASS; the runs before it, and the
+causes and fixes of their failures, are recorded with the layout runs.
