@@ -118,6 +118,7 @@ module limmat_rop
   rop_stall u_stall (
     .clk(clk),
     .rst(rst),
+    .disp_valid(disp_valid),
     .disp_ready(disp_ready),
     .rob_almost_full(rob_almost_full),
     .color_conflict(color_conflict),

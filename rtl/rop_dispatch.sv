@@ -201,5 +201,7 @@ module rop_dispatch
     !(push && level_q == (POINTER_BITS + 1)'(QUEUE_SIZE)));
   a_port_stable: assert property (@(posedge clk) disable iff (rst)
     disp_valid && !disp_ready |=> disp_valid && $stable(disp_data));
+  a_port_fills: assert property (@(posedge clk) disable iff (rst)
+    !disp_valid && level_q != '0 && !stall_q |-> pop);
 
 endmodule

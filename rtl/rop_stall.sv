@@ -4,6 +4,7 @@ module rop_stall
 (
   input  logic clk,
   input  logic rst,
+  input  logic disp_valid,
   input  logic disp_ready,
   input  logic rob_almost_full,
   input  logic color_conflict,
@@ -12,7 +13,10 @@ module rop_stall
 
   logic stall_next;
 
-  assign stall_next = !disp_ready || rob_almost_full || color_conflict;
+  // Dispatch backpressure is a quad held at the port. disp_ready low with the
+  // port register empty is no stall source, so that disp_valid never waits
+  // for disp_ready and a shader cluster may wait for disp_valid.
+  assign stall_next = (disp_valid && !disp_ready) || rob_almost_full || color_conflict;
 
   // Equal copies
   // Synthesis would merge equal registers into one, so every copy is kept.

@@ -73,6 +73,24 @@ module rop_tb_draw;
     end
   endtask
 
+  // A shader cluster that raises disp_ready only while it sees disp_valid,
+  // first at random and then in every such cycle. The first bin follows the
+  // reset, so a bin start is the first item at the port side.
+  task automatic ready_after_valid();
+    disp_ready_waits_valid = 1;
+    disp_ready_pct = 60;
+    shade_latency_max = 80;
+    set_state(CMP_LESS, 1, FACTOR_SRC_ALPHA, FACTOR_INV_SRC_ALPHA, 32'h2040_6080, 24'hFF_FFFF, 32'h0ABC_0000);
+    traffic_bin(14, 30, 8);
+    traffic_bin(15, 30, 8);
+    limmat_rop_tb.u_control.wait_idle("bins with disp_ready after disp_valid at random");
+    disp_ready_pct = 100;
+    traffic_bin(16, 30, 8);
+    send_bin_start(17, 30, 0);
+    bin_layer(17, 30, 2, 5000000, 2000, SHADE_OPAQUE);
+    send_bin_end();
+  endtask
+
   // One bin of the depth run: flat planes at and around the clear depth,
   // a plane crossing it, the same plane again and a clamping ramp
   task automatic depth_bin(int bx, int by, logic [2:0] func, bit write, logic [23:0] clear_depth, bit clear);

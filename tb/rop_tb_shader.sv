@@ -42,6 +42,7 @@ module rop_tb_shader (
   bit valid_1 = 0;
   bit ready_1 = 0;
   bit ready_2 = 1;
+  bit valid_2 = 0;
   int resume_state = 0;
   bit resume_armed = 0;
   int held_tag = -1;
@@ -204,6 +205,8 @@ module rop_tb_shader (
   endtask
 
   function automatic bit next_ready();
+    if (disp_ready_waits_valid)
+      return disp_valid && chance(disp_ready_pct);
     if (disp_pattern.size() != 0) begin
       pattern_index = (pattern_index + 1) % disp_pattern.size();
       return disp_pattern[pattern_index];
@@ -253,6 +256,7 @@ module rop_tb_shader (
         valid_1 = 0;
         ready_1 = 0;
         ready_2 = 0;
+        valid_2 = 0;
         foreach (outstanding[i])
           outstanding[i] = 0;
         outstanding_count = 0;
@@ -267,10 +271,9 @@ module rop_tb_shader (
           fail("disp_valid fell without a transfer");
         else if (stalled && disp_data !== stalled_data)
           fail($sformatf("disp_data changed while stalled: %h to %h", stalled_data, disp_data));
-        // No new quad on the second edge after a cycle with disp_ready low.
-        // A quad is new when disp_valid is high after an idle cycle or a
-        // handshake.
-        if (edges_out_of_reset > 3 && !ready_2 && disp_valid && (!valid_1 || ready_1))
+        // No new quad on the second edge after a cycle with a quad held at
+        // the port. A quad is new when disp_valid is high after a handshake.
+        if (edges_out_of_reset > 3 && valid_2 && !ready_2 && disp_valid && ready_1)
           fail($sformatf("quad with tag %0d loaded on the second edge after disp_ready was low",
                          disp_data[6:0]));
 
@@ -292,6 +295,7 @@ module rop_tb_shader (
           resume_armed = 0;
         end
         ready_2 = ready_1;
+        valid_2 = valid_1;
         ready_1 = disp_ready;
         valid_1 = disp_valid;
 
