@@ -78,7 +78,9 @@
    "+test=blend",
    "+test=fill_rule",
    "+test=state_change",
-   "+test=protocol"
+   "+test=protocol",
+   "+test=ready_after_valid",
+   "+test=bin_order"
   ]
  },
  "spec": "doc/spec.rst",

@@ -65,6 +65,7 @@ module rop_tb_control (
   end
 
   always @(posedge hclk) begin
+    hclk_cycle++;
     if (!ahb_hresetn && fabric_reset_edges < 2)
       fabric_reset_edges++;
     if (fabric_reset_edges >= 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
@@ -229,6 +230,8 @@ module rop_tb_control (
       "blend": limmat_rop_tb.u_draw.blend();
       "fill_rule": limmat_rop_tb.u_draw.fill_rule();
       "protocol": limmat_rop_tb.u_draw.protocol();
+      "ready_after_valid": limmat_rop_tb.u_draw.ready_after_valid();
+      "bin_order": limmat_rop_tb.u_state.bin_order();
       "state_change": limmat_rop_tb.u_state.state_change();
       "core_reset": limmat_rop_tb.u_state.core_reset();
       "fabric_reset": limmat_rop_tb.u_state.fabric_reset();

@@ -53,6 +53,76 @@ module rop_tb_state;
     send_bin_end();
   endtask
 
+  // Bins whose state changes while an earlier bin still holds the pipeline.
+  // Each set is written once the bin before has passed setup, and each bin
+  // must come out with its own set.
+  task automatic bin_order();
+    int ox;
+    int oy;
+    shade_latency_max = 60;
+
+    // The last triangle of a bin covers it and is hidden under its less-than
+    // compare. The next bin's start, with greater-than, passes setup while
+    // the raster still walks that triangle.
+    set_state(CMP_LESS, 1, FACTOR_ONE, FACTOR_ZERO, 32'h1020_3040, 24'h80_0000, 32'h1100_0000);
+    ox = 1024 * 20;
+    oy = 1024 * 6;
+    send_bin_start(20, 6, 1);
+    void'(send_triangle(plane_triangle(ox + 100, oy + 100, ox + 300, oy + 120, ox + 150, oy + 400,
+                                       24'h20_0000, 0, 0, 0, 0, new_handle(SHADE_OPAQUE))));
+    void'(send_triangle(plane_triangle(ox - 160, oy - 160, ox + 2400, oy - 160, ox - 160, oy + 2400,
+                                       24'h40_0000, 0, 0, 0, 0, new_handle(SHADE_OPAQUE))));
+    void'(send_triangle(plane_triangle(ox - 160, oy - 160, ox + 2400, oy - 160, ox - 160, oy + 2400,
+                                       24'h60_0000, 0, 0, 0, 0, new_handle(SHADE_OPAQUE))));
+    send_bin_end();
+    limmat_rop_tb.u_control.wait_bin_started();
+    set_state(CMP_GREATER, 1, FACTOR_SRC_ALPHA, FACTOR_INV_SRC_ALPHA, 32'h5060_7080, 24'h00_0000, 32'h2200_0000);
+    traffic_bin(21, 6, 6);
+    limmat_rop_tb.u_control.wait_idle("bin behind a bin-covering triangle");
+
+    // A sparse bin waits behind a resolve held at beat 100, and the next
+    // bin's set arrives and its start passes setup in the meantime
+    set_state(CMP_LESS, 1, FACTOR_SRC_ALPHA, FACTOR_INV_SRC_ALPHA, 32'hFF00_00FF, 24'hFF_FFFF, 32'h3300_0000);
+    wready_hold_beat = 100;
+    traffic_bin(22, 7, 10);
+    limmat_rop_tb.u_control.wait_bin_started();
+    set_state(CMP_ALWAYS, 1, FACTOR_ONE, FACTOR_ONE, 32'h0101_0101, 24'hFF_FFFF, 32'h4400_0000);
+    ox = 1024 * 23;
+    oy = 1024 * 7;
+    send_bin_start(23, 7, 1);
+    void'(send_triangle(plane_triangle(ox, oy, ox + 64, oy, ox, oy + 64, 24'h10_0000, 0, 0, 0, 0,
+                                       new_handle(SHADE_RANDOM))));
+    send_bin_end();
+    limmat_rop_tb.u_control.wait_bin_started();
+    set_state(CMP_GREATER, 1, FACTOR_ZERO, FACTOR_ONE, 32'h7777_7777, 24'h00_0000, 32'h5500_0000);
+    traffic_bin(24, 7, 6);
+    limmat_rop_tb.u_control.wait_bin_started();
+    while (beats_in_bin < 100)
+      @(posedge limmat_rop_tb.clk);
+    limmat_rop_tb.u_control.wait_cycles(300);
+    wready_hold_beat = -1;
+    limmat_rop_tb.u_control.wait_idle("sparse bin behind a held resolve");
+
+    // A bin cleared to white, with a depth clear of all ones, reaches the
+    // drain at beat 200 of the resolve of a bin cleared to black with a
+    // depth clear of zero
+    set_state(CMP_GREATER, 1, FACTOR_ONE, FACTOR_ZERO, 32'h0000_0000, 24'h00_0000, 32'h6600_0000);
+    wready_hold_beat = 200;
+    traffic_bin(25, 8, 10);
+    limmat_rop_tb.u_control.wait_bin_started();
+    set_state(CMP_LESS, 1, FACTOR_SRC_ALPHA, FACTOR_INV_SRC_ALPHA, 32'hFFFF_FFFF, 24'hFF_FFFF, 32'h7700_0000);
+    while (beats_in_bin < 200)
+      @(posedge limmat_rop_tb.clk);
+    send_bin_start(26, 8, 1);
+    for (int k = 0; k < 4; k++)
+      void'(send_triangle(random_triangle(26, 8, random_between(6, 12), random_between(2000000, 14000000),
+                                          20000, new_handle(SHADE_OPAQUE))));
+    send_bin_end();
+    limmat_rop_tb.u_control.wait_bin_started();
+    limmat_rop_tb.u_control.wait_cycles(100);
+    wready_hold_beat = -1;
+  endtask
+
   // Core reset alone in mid-record and in mid-burst, each followed by a bin
   // start in the first cycle; then both resets with the fabric held longer
   task automatic core_reset();
@@ -232,6 +302,25 @@ module rop_tb_state;
     limmat_rop_tb.u_control.settle();
     core_state = regs_state();
     traffic_bin(13, 10);
+
+    // A resolve base written just before a fabric reset: the reset comes in
+    // the hclk cycle after the crossing's request rose, on even and on odd
+    // hclk edges (the core's capture falls on either side of the reset edge),
+    // and then one and two cycles later. The core takes the whole set that
+    // was sent.
+    for (int n = 0; n < 4; n++) begin
+      limmat_rop_tb.u_control.wait_bin_started();
+      @(posedge limmat_rop_tb.hclk);
+      if (hclk_cycle % 2 != n % 2)
+        @(posedge limmat_rop_tb.hclk);
+      limmat_rop_tb.u_control.ahb_write(12'h010, {8'h80 + 8'(n), 10'($urandom_range(1023, 0)), 14'h0});
+      core_state = regs_state();
+      repeat (n < 2 ? 0 : n - 1) @(posedge limmat_rop_tb.hclk);
+      note($sformatf("fabric reset %0d cycles after a state request", n < 2 ? 0 : n - 1));
+      limmat_rop_tb.u_control.ahb_reset(2);
+      limmat_rop_tb.u_control.ahb_run(1);
+      traffic_bin(14 + n, 10, 4);
+    end
   endtask
 
 endmodule
