@@ -2,7 +2,9 @@
 // The values at the start of the pixel's row come from the fine raster's row
 // register and the column steps from the coefficient register. Coverage and the
 // depth sum are registered here, and the depth code is clamped on the way out.
-module rop_pixel_eval #(
+module rop_pixel_eval
+  import rop_pkg::*;
+#(
   parameter int COLUMN = 0
 ) (
   input  logic clk,
@@ -17,31 +19,6 @@ module rop_pixel_eval #(
   output logic covered,
   output logic [23:0] depth
 );
-
-  // Step multiples, fixed by the pixel's place in the tile
-  function automatic logic [30:0] edge_step(input int count, input logic [21:0] single,
-                                            input logic [23:0] triple);
-    logic [30:0] step;
-    case (count)
-      0: step = '0;
-      1: step = 31'($signed(single));
-      2: step = 31'($signed({single, 1'b0}));
-      default: step = 31'($signed(triple));
-    endcase
-    return step;
-  endfunction
-
-  function automatic logic [44:0] depth_step(input int count, input logic [35:0] single,
-                                             input logic [37:0] triple);
-    logic [44:0] step;
-    case (count)
-      0: step = '0;
-      1: step = 45'($signed(single));
-      2: step = 45'($signed({single, 1'b0}));
-      default: step = 45'($signed(triple));
-    endcase
-    return step;
-  endfunction
 
   logic [2:0] edge_pass;
   logic [33:0] depth_sum;
@@ -61,12 +38,12 @@ module rop_pixel_eval #(
   // Edge tests at the pixel centre
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      edge_pass[k] = !sum_negative(row_edge[k], edge_step(COLUMN, edge_dx[k], edge_dx3[k]));
+      edge_pass[k] = !sum_negative(row_edge[k], edge_multiple(2'(COLUMN), edge_dx[k], edge_dx3[k]));
     end
   end
 
   // Depth sum, already offset by half a code for rounding
-  assign depth_sum = upper_sum(row_depth, depth_step(COLUMN, depth_dx, depth_dx3));
+  assign depth_sum = upper_sum(row_depth, depth_multiple(2'(COLUMN), depth_dx, depth_dx3));
 
   rop_clock_gate u_gate (
     .clk(clk),

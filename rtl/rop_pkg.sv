@@ -25,6 +25,31 @@ package rop_pkg;
   localparam logic [1:0] FACTOR_SRC_ALPHA = 2'd2;
   localparam logic [1:0] FACTOR_INV_SRC_ALPHA = 2'd3;
 
+  // Raster steps: 0, 1, 2 or 3 times a coefficient, from its single and triple
+  function automatic logic [30:0] edge_multiple(input logic [1:0] count, input logic [21:0] single,
+                                                input logic [23:0] triple);
+    logic [30:0] step;
+    case (count)
+      2'd0: step = '0;
+      2'd1: step = 31'($signed(single));
+      2'd2: step = 31'($signed({single, 1'b0}));
+      default: step = 31'($signed(triple));
+    endcase
+    return step;
+  endfunction
+
+  function automatic logic [44:0] depth_multiple(input logic [1:0] count, input logic [35:0] single,
+                                                 input logic [37:0] triple);
+    logic [44:0] step;
+    case (count)
+      2'd0: step = '0;
+      2'd1: step = 45'($signed(single));
+      2'd2: step = 45'($signed({single, 1'b0}));
+      default: step = 45'($signed(triple));
+    endcase
+    return step;
+  endfunction
+
   // Static state, as written over AHB
   typedef struct packed {
     logic [17:0] resolve_base;

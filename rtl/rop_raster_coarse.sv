@@ -51,31 +51,6 @@ module rop_raster_coarse
   output logic [37:0] coef_depth_dy3
 );
 
-  // Tile steps: 16 times the first three multiples of a coefficient
-  function automatic logic [30:0] edge_step(input logic [1:0] count, input logic [21:0] single,
-                                            input logic [23:0] triple);
-    logic [30:0] step;
-    case (count)
-      2'd0: step = '0;
-      2'd1: step = 31'($signed({single, 4'b0}));
-      2'd2: step = 31'($signed({single, 5'b0}));
-      default: step = 31'($signed({triple, 4'b0}));
-    endcase
-    return step;
-  endfunction
-
-  function automatic logic [44:0] depth_step(input logic [1:0] count, input logic [35:0] single,
-                                             input logic [37:0] triple);
-    logic [44:0] step;
-    case (count)
-      2'd0: step = '0;
-      2'd1: step = 45'($signed({single, 4'b0}));
-      2'd2: step = 45'($signed({single, 5'b0}));
-      default: step = 45'($signed({triple, 4'b0}));
-    endcase
-    return step;
-  endfunction
-
   logic advance;
   logic take;
 
@@ -190,13 +165,15 @@ module rop_raster_coarse
   // Values at the tile's pixel (0,0)
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      c1_edge_next[k] = coef_edge_base_q[k] + edge_step(walk_x_q, coef_edge_dx[k], coef_edge_dx3[k])
-                        + edge_step(walk_y_q, coef_edge_dy[k], coef_edge_dy3[k]);
+      c1_edge_next[k] = coef_edge_base_q[k]
+                        + 31'(edge_multiple(walk_x_q, coef_edge_dx[k], coef_edge_dx3[k]) << 4)
+                        + 31'(edge_multiple(walk_y_q, coef_edge_dy[k], coef_edge_dy3[k]) << 4);
     end
   end
 
-  assign c1_depth_next = coef_depth_base_q + depth_step(walk_x_q, coef_depth_dx, coef_depth_dx3)
-                         + depth_step(walk_y_q, coef_depth_dy, coef_depth_dy3);
+  assign c1_depth_next = coef_depth_base_q
+                         + 45'(depth_multiple(walk_x_q, coef_depth_dx, coef_depth_dx3) << 4)
+                         + 45'(depth_multiple(walk_y_q, coef_depth_dy, coef_depth_dy3) << 4);
 
   rop_clock_gate u_gate_c1 (
     .clk(clk),

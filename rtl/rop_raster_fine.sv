@@ -55,31 +55,6 @@ module rop_raster_fine
     logic [44:0] depth;
   } coarse_tile_t;
 
-  // Tile steps: 4 times the first three multiples of a coefficient
-  function automatic logic [30:0] edge_step(input logic [1:0] count, input logic [21:0] single,
-                                            input logic [23:0] triple);
-    logic [30:0] step;
-    case (count)
-      2'd0: step = '0;
-      2'd1: step = 31'($signed({single, 2'b0}));
-      2'd2: step = 31'($signed({single, 3'b0}));
-      default: step = 31'($signed({triple, 2'b0}));
-    endcase
-    return step;
-  endfunction
-
-  function automatic logic [44:0] depth_step(input logic [1:0] count, input logic [35:0] single,
-                                             input logic [37:0] triple);
-    logic [44:0] step;
-    case (count)
-      2'd0: step = '0;
-      2'd1: step = 45'($signed({single, 2'b0}));
-      2'd2: step = 45'($signed({single, 3'b0}));
-      default: step = 45'($signed({triple, 2'b0}));
-    endcase
-    return step;
-  endfunction
-
   logic go;
   logic out_free;
   logic f2_free;
@@ -295,13 +270,15 @@ module rop_raster_fine
   // Tile base values; a marker has its walk at (0,0), so its payload passes unchanged
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      f1_edge_next[k] = head.edge_value[k] + edge_step(fine_x, edge_dx_q[k], edge_dx3_q[k])
-                        + edge_step(fine_y, edge_dy_q[k], edge_dy3_q[k]);
+      f1_edge_next[k] = head.edge_value[k]
+                        + 31'(edge_multiple(fine_x, edge_dx_q[k], edge_dx3_q[k]) << 2)
+                        + 31'(edge_multiple(fine_y, edge_dy_q[k], edge_dy3_q[k]) << 2);
     end
   end
 
-  assign f1_depth_next = head.depth + depth_step(fine_x, depth_dx_q, depth_dx3_q)
-                         + depth_step(fine_y, depth_dy_q, depth_dy3_q);
+  assign f1_depth_next = head.depth
+                         + 45'(depth_multiple(fine_x, depth_dx_q, depth_dx3_q) << 2)
+                         + 45'(depth_multiple(fine_y, depth_dy_q, depth_dy3_q) << 2);
   assign f1_valid_next = f1_advance ? head_valid && !copy_due : f1_valid_q;
 
   rop_clock_gate u_gate_f1 (
@@ -327,31 +304,6 @@ module rop_raster_fine
       f1_valid_q <= f1_valid_next;
   end
 
-  // Row starts of the tile
-  function automatic logic [30:0] row_edge_step(input int count, input logic [21:0] single,
-                                                input logic [23:0] triple);
-    logic [30:0] step;
-    case (count)
-      0: step = '0;
-      1: step = 31'($signed(single));
-      2: step = 31'($signed({single, 1'b0}));
-      default: step = 31'($signed(triple));
-    endcase
-    return step;
-  endfunction
-
-  function automatic logic [44:0] row_depth_step(input int count, input logic [35:0] single,
-                                                 input logic [37:0] triple);
-    logic [44:0] step;
-    case (count)
-      0: step = '0;
-      1: step = 45'($signed(single));
-      2: step = 45'($signed({single, 1'b0}));
-      default: step = 45'($signed(triple));
-    endcase
-    return step;
-  endfunction
-
   assign row_load = row_advance && f1_valid_q;
   assign row_valid_next = row_advance ? f1_valid_q : row_valid_q;
 
@@ -369,9 +321,9 @@ module rop_raster_fine
     row_tile_y_q <= f1_tile_y_q;
     for (int r = 0; r < 4; r++) begin
       for (int k = 0; k < 3; k++) begin
-        row_edge_q[r][k] <= f1_edge_q[k] + row_edge_step(r, edge_dy_q[k], edge_dy3_q[k]);
+        row_edge_q[r][k] <= f1_edge_q[k] + edge_multiple(2'(r), edge_dy_q[k], edge_dy3_q[k]);
       end
-      row_depth_q[r] <= f1_depth_q + row_depth_step(r, depth_dy_q, depth_dy3_q);
+      row_depth_q[r] <= f1_depth_q + depth_multiple(2'(r), depth_dy_q, depth_dy3_q);
     end
   end
 
