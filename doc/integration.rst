@@ -47,6 +47,10 @@ discarded quad still hides what is drawn behind it.
 Shader cluster and L2
 ---------------------
 
+The cluster may hold ``disp_ready`` low until it sees ``disp_valid``, as a
+valid/ready receiver may. The block offers each visible quad without waiting
+for ``disp_ready`` and holds its pipeline only while a quad waits at the port.
+
 The shader cluster returns every quad it was sent exactly once, discarded
 quads included, in any order. A quad that never returns stops the drain. The
 cluster must never return a tag twice. A duplicate that arrives after the tag

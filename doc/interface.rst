@@ -8,7 +8,9 @@ finished bin to the L2 on ``axi_*``. Static state is written over AHB-Lite on
 ``ahb_*``. Every port except the AHB port is on the core clock ``clk``. The
 AHB port is on the fabric clock ``hclk``, which is asynchronous to ``clk``.
 The valid/ready ports transfer on a rising edge where both are high, and a
-sender holds its valid and data until the transfer.
+sender holds its valid and data until the transfer. A sender raises valid
+without waiting for ready, and a receiver may wait for valid before it raises
+ready.
 
 Ports
 -----
@@ -451,6 +453,12 @@ tags of consecutive quads are not always consecutive. At most 128 entries,
 quads and markers together, are in use at once. ``disp_valid`` falls after a
 transfer unless the next quad is loaded in the same cycle.
 
+``disp_valid`` does not wait for ``disp_ready``. While the port register is
+empty, ``disp_ready`` low holds nothing, and the next visible quad is loaded
+as soon as it reaches the port. Once a quad is held (``disp_valid`` high and
+``disp_ready`` low), no further quad is loaded and the raster, depth and
+dispatch stages hold from the second edge after that cycle.
+
 Shaded return
 -------------
 
@@ -689,9 +697,10 @@ Where requests meet
    * - A quad whose destination is still being written by the blend
      - The drain waits until the write-back is done and reads the new value.
    * - A bin start with ``clear`` reaching the drain while resolve of the
-       previous bin is running
+       previous bin is running, at any beat
      - Resolve writes the previous bin's image. The new bin's first blend
-       sees the clear color in every pixel.
+       sees its own clear color in every pixel, and its first depth test its
+       own clear depth.
    * - A bin start without ``clear`` after a resolve
      - The new bin's first blend waits until resolve has read its last word
        and blends onto the previous bin's image.
@@ -711,6 +720,22 @@ Where requests meet
    * - ``disp_ready`` low for one cycle with quads queued
      - No quad is lost or sent twice, and every tag is sent once per
        allocation.
+   * - ``disp_ready`` held low until ``disp_valid`` rises
+     - The next quad is offered anyway, and the block holds only while a
+       quad waits at the port.
+   * - A bin start that passes setup while the previous bin's last triangle
+       is still rastered and tested
+     - Every tile of the previous bin uses that bin's compare function and
+       depth write enable. The new values apply from the new bin's first
+       tile.
+   * - A state set written while a bin waits in the reorder buffer behind the
+       resolve of the bin before it
+     - The waiting bin blends and resolves with its own set, whatever sets
+       arrive before its drain.
+   * - A fabric reset in the ``hclk`` cycle after a state request rose
+     - The core takes the whole set that was being sent. The held word has
+       no reset and changes only while neither the request nor the
+       synchronized acknowledge is high.
    * - Address and data of a resolve burst
      - W beats may come before their address, as AXI4 allows. Write
        responses may come at any time.

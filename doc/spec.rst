@@ -158,8 +158,10 @@ without pushing anything.
 Stall and fill holds
 --------------------
 
-``stall_next`` is the OR of three sources: ``disp_ready`` low, the reorder
-buffer almost full, and a color-bank conflict at the drain. ``rop_stall``
+``stall_next`` is the OR of three sources: dispatch backpressure, the reorder
+buffer almost full, and a color-bank conflict at the drain. Dispatch
+backpressure is a quad held at the port, ``disp_valid`` high with
+``disp_ready`` low. ``rop_stall``
 registers it as ``stall_q`` in ``STALL_COPIES`` equal registers (4 in
 ``rop_pkg``), each loaded from the same ``stall_next`` and placed near its
 loads (setup and the coarse raster, the fine raster, depth, dispatch).
@@ -169,9 +171,17 @@ Synthesis keeps the copies. ``stall_q`` is 1 during the core reset.
 reads, and the dispatch pop and tag stage through their clock-gate enables.
 It does not freeze the depth compare and write, the handshake of the
 ``disp_*`` port register, the return side of the reorder buffer, the drain,
-blend, color and resolve. When ``disp_ready`` falls in cycle t, ``stall_q`` is
-set at edge t+1 and the stages hold from edge t+2, inside the three-cycle
-limit.
+blend, color and resolve. When ``disp_ready`` falls in cycle t with a quad at
+the port, ``stall_q`` is set at edge t+1 and the stages hold from edge t+2,
+inside the three-cycle limit.
+
+``disp_ready`` low with the port register empty is no stall source. The
+shader cluster may raise ``disp_ready`` only once it sees ``disp_valid``, as a
+valid/ready receiver may. Had the stall followed ``disp_ready`` alone, it
+would have frozen everything that leads to the port, and ``disp_valid``
+would never have risen. The stages therefore run until a quad reaches the
+port, and the freeze counts from the first cycle in which that quad is
+refused.
 
 A depth read that has been issued is always compared and written on the next
 edge, so the stall never separates a read from its write. The ``disp_*`` port
@@ -255,9 +265,12 @@ before it is accepted, independently of the beats, so W beats may lead their
 address.
 
 The clear of the color buffer is merged with resolve. When the drain reaches
-the next bin start with its clear flag while resolve is running, each word
-that resolve reads after that point is cleared in the idle bank pair one cycle
-later, and the words read before it are cleared after resolve ends. A clear
+the next bin start with its clear flag while resolve is running, it pops that
+bin's back copy, and each word that resolve reads after that point is cleared
+with that copy's clear color in the idle bank pair one cycle later. The words
+read before it are swept with the same color after resolve ends. The depth
+clear takes its value from the bin-start marker itself, so both clears use
+the new bin's values whichever beat resolve has reached. A clear
 with no resolve running writes all four banks in 256 cycles. The drain of bin
 n+1 passes its bin start only when resolve of bin n has read its last word and
 the clear is done, with or without a clear flag. While resolve holds the color
@@ -407,8 +420,11 @@ whose start was seen since the reset. The synchronizer of the "core has
 state" bit resets to 1, so a reset of ``hclk`` alone sends nothing. It returns
 the registers to their defaults and leaves the core running on its copies.
 After a fabric reset the fabric side waits for the acknowledge to fall before
-its first request. The interface specification gives the outcome of each
-reset at the ports.
+its first request. The held word has no reset and is loaded only when
+neither the request nor the synchronized acknowledge is high, so a fabric
+reset in the middle of a transfer leaves the word that the core samples
+unchanged. The interface specification gives the outcome of each reset at
+the ports.
 
 Modes are ``func`` and ``shift``. ``shift`` runs both clocks at 100 MHz with
 ``scan_en`` held at 1. The design is full scan with clock gating throughout,
@@ -643,8 +659,8 @@ every expected quad is sent once, with the triangles in record order, that
 tags follow allocation order with one entry per bin marker, and that no tag
 is sent again while it is outstanding. In every run it also checks at the
 ports that ``disp_data`` holds while ``disp_ready`` is low and that no new
-quad appears on the second edge after a cycle with ``disp_ready`` low. The
-testbench has nine runs.
+quad appears on the second edge after a cycle in which a quad was held at the
+port. The testbench has eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -665,8 +681,11 @@ testbench has nine runs.
        both resets, a failed write response and stray returns up to the
        counter's saturation
    * - ``fabric_reset``
-     - register defaults, byte lanes and ignored writes, and fabric resets in
-       mid-traffic with a read or a write in the first cycle after each
+     - register defaults, byte lanes and ignored writes, fabric resets in
+       mid-traffic with a read or a write in the first cycle after each, and
+       fabric resets in the ``hclk`` cycle after a state request rose (on
+       both edge parities) and one and two cycles later, each followed by a
+       bin that must resolve to the base that was sent
    * - ``depth``
      - every compare function, writes off, flat planes at depth 0.9 and 1.0,
        clamping ramps, steep planes with vertex 0 far from the bin, and depths
@@ -685,6 +704,18 @@ testbench has nine runs.
    * - ``protocol``
      - the protocol models' cases at full size, listed in the protocol models
        document
+   * - ``ready_after_valid``
+     - a shader cluster that raises ``disp_ready`` only while it sees
+       ``disp_valid``, at random and then in every such cycle, from the first
+       bin after the reset
+   * - ``bin_order``
+     - state changes while an earlier bin holds the pipeline: a bin start
+       that passes setup while the raster walks the previous bin's covering
+       triangle (less-than against greater-than), a sparse bin waiting
+       behind a resolve held at beat 100 while the next bin's set arrives and
+       its start passes setup, and a bin cleared to white with a depth clear
+       of all ones that reaches the drain at beat 200 of the resolve of a bin
+       cleared to black with a depth clear of zero
 
 ``bin_quads_per_kcycle`` is the in-bin rate. It counts the quads of each bin
 that are not discarded, per 1000 cycles, from the bin's first shaded return
