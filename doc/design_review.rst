@@ -9,7 +9,7 @@ each with its failing case. The plan was then fixed, and the specification
 contains every fix below.
 
 A finding is marked covered when the test or run that covers it exists and
-passes on the current design. All nine testbench runs pass, and the protocol
+passes on the current design. All eleven testbench runs pass, and the protocol
 models pass with every mutant caught. Layout results come from the layout
 runs, whose records also keep what failed.
 
@@ -49,10 +49,12 @@ runs, whose records also keep what failed.
      - One state copy serves two bins, so a bin's last quads blend with the
        next bin's factors, or resolve uses the next bin's base.
      - serious
-     - Front copy loaded when the bin start passes setup, back copy when the
-       drain reaches it. Markers travel in order.
+     - Both copies are taken from the pending copy as the bin start passes
+       setup. The front copy travels with the bin-start marker to depth, and
+       the back copy waits in a 4-entry FIFO until the drain reaches the
+       bin. Markers travel in order.
      - ``state_change`` run, each set written while the previous bin's quads
-       are at the shader
+       are at the shader, and the ``bin_order`` run (S1 to S3)
      - covered
    * - R4
      - Resolve and then a clear after every bin, with the front end frozen,
@@ -168,6 +170,93 @@ runs, whose records also keep what failed.
      - S12.4 is 17-bit two's complement, and the 198 bits of geometry use the
        three data words and part of the header.
      - ``fill_rule`` run with coordinates at +-4096 pixels
+     - covered
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases,
+found on paper. Each held for the plan as written. A directed run was added
+for each and run on the design, and a scratch copy of the RTL with the plan's
+behaviour put back was run against it, to see that the run fails there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A sparse bin waits in the reorder buffer behind a resolve while the
+       next bin's set arrives and its start passes setup. A back copy loaded
+       when the drain reaches the sparse bin takes the next bin's blend mode
+       and base, and the sparse bin's own address is never written.
+     - serious
+     - Already in the design: the back copy is taken at setup with the front
+       copy and waits in setup's FIFO (R3).
+     - ``bin_order`` run, sparse bin behind a resolve held at beat 100. A copy
+       that loads the factors from the pending copy as the drain passes the
+       bin start fails it.
+     - covered
+   * - S2
+     - A clear merged into the previous bin's resolve uses the back copy that
+       resolve still holds, so the new bin gets the previous clear color, and
+       the depth clear a stale value. The plan did not say how words read
+       before the new start arrived are cleared.
+     - serious
+     - Already in the design: the drain pops the new bin's back copy as it
+       reaches the start, the depth clear value rides on the marker, and the
+       words read before are swept after resolve ends.
+     - ``bin_order`` run, a white bin reaching the drain at beat 200 of a
+       black bin's resolve, with depth clears of all ones and zero. A copy
+       that loads the clear color only as the start passes the drain fails
+       it.
+     - covered
+   * - S3
+     - A bin start passes setup while the raster still walks the previous
+       bin's covering triangle. A front copy loaded at setup and read by
+       depth tests the rest of that triangle with the next bin's compare.
+     - serious
+     - Already in the design: depth latches the compare and write enable
+       from the bin-start marker when the marker reaches it.
+     - ``bin_order`` run, a covering triangle hidden under less-than
+       followed by a greater-than bin. A copy whose depth reads setup's front
+       copy fails it.
+     - covered
+   * - S4
+     - A shader cluster that raises ``disp_ready`` only once it sees
+       ``disp_valid``. With ``disp_ready`` low the stall freezes the pop and
+       everything before it, ``disp_valid`` never rises and the block hangs.
+     - serious
+     - Fixed. Dispatch backpressure is a quad held at the port, so
+       ``disp_ready`` low with the port empty no longer stalls. With a quad
+       held, the stages still hold from the second edge. The freeze is thus
+       counted from a refused quad rather than from ``disp_ready`` falling
+       alone.
+     - ``ready_after_valid`` run, which hung before the fix, and the Murphi
+       stall model with a receiver that waits for valid
+     - covered
+   * - S5
+     - After a core reset the first word, a bin start, is dropped as the end
+       of a cut record, and the whole first bin with it.
+     - serious
+     - Already in the design: the first word after the reset is taken as a
+       header, and a bin start there is drawn.
+     - ``core_reset`` run, a bin start first after each reset. A copy that
+       drops words up to the first record end hangs in it.
+     - covered
+   * - S6
+     - A fabric reset in the ``hclk`` cycle after a state request rose
+       returns the held word to its defaults while the core samples it.
+     - serious
+     - Already in the design: the held word has no reset and changes only
+       while neither the request nor the synchronized acknowledge is high.
+     - ``fabric_reset`` run, resets one cycle after the request on both edge
+       parities. A copy that resets the held word fails it.
      - covered
 
 The runs are those of the top-level testbench, described in the

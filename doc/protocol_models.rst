@@ -48,7 +48,10 @@ computes the next value of every register from the current values and the
 inputs of that cycle. The inputs are ``disp_ready``, at most one shader return,
 the drain side (waits, takes the head, or waits with ``color_conflict``) and
 the raster's next item (nothing, a bin marker, or a tile with 0 to
-``TILE_QUADS`` visible quads). The registers are:
+``TILE_QUADS`` visible quads). ``disp_ready`` is free in the default runs.
+With ``READY_WAITS_VALID`` set it can be high only in a cycle that starts
+with a quad in the port register, as from a shader cluster that raises
+``disp_ready`` only once it sees ``disp_valid``. The registers are:
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +59,8 @@ the raster's next item (nothing, a bin marker, or a tile with 0 to
    * - Register
      - Model
    * - ``stall_q``
-     - ``!disp_ready | rob_almost_full | color_conflict``, 1 in reset
+     - ``(disp_valid & !disp_ready) | rob_almost_full | color_conflict``, 1 in
+       reset
    * - ``fill_q``
      - queue level register at or above the high-water mark
    * - depth read stage
@@ -79,9 +83,12 @@ quad is lost, duplicated or reordered, that each color ends in its own entry,
 that a tag is sent once per allocation, that every depth read is written on
 the next edge and never shares an edge with a new read, that neither the queue
 nor the reorder buffer overflows, that no pop and no read issue happens on the
-second edge after a cycle with ``disp_ready`` low, and that the drain can
-always retire again. Cover properties show that the reorder buffer and the
-queue both fill completely, so neither threshold is set early.
+second edge after a cycle in which a quad was held at the port
+(``disp_valid`` high, ``disp_ready`` low), and that the drain can always
+retire again. The last check is made with both ``disp_ready`` environments,
+because a narrower environment can lose a path back to the drain. Cover
+properties show that the reorder buffer and the queue both fill completely,
+so neither threshold is set early.
 
 Thresholds
 ----------
@@ -136,6 +143,21 @@ The models fixed these rules for the RTL:
 - ``stall_q`` has exactly the three sources and one register stage. The queue
   level is not a source (design review finding R1), because a stall freezes the
   queue's own pop and the model then never retires again.
+- Dispatch backpressure is a quad held at the port, so ``disp_ready`` low is a
+  stall source only while ``disp_valid`` is high. A shader cluster that raises
+  ``disp_ready`` only after it sees ``disp_valid`` hung the block when
+  ``!disp_ready`` alone set the stall. With the port register empty the stall
+  held setup, raster, depth read issue and the pop, so ``disp_valid`` never
+  rose. The model finds this hang out of reset, and with ``stall_q`` reset to
+  0 a cycle without a raster item is enough. Filling an empty port register
+  under a separate allocation hold (``stall_q`` without its ``disp_ready``
+  source) is not enough, because with the queue empty nothing reaches the
+  port while depth read issue stays frozen. With the new source an empty port
+  register sees ``stall_q`` equal to that hold anyway, so the pop condition is
+  unchanged.
+- ``disp_ready`` low with the port register empty freezes nothing. The freeze
+  follows two edges after a quad is held at the port, so setup, raster and
+  depth can run on until the first quad reaches the port register.
 - The port register loads only on a quad pop, and its valid stays set until the
   handshake. With a pop that needs only ``!stall_q`` (design review finding R2)
   the register is overwritten one cycle into a ``disp_ready`` dip, and the lost
@@ -163,7 +185,10 @@ Each mutant below breaks one rule, and ``make model`` runs it every time and
 requires the named error. The checks for a tag held twice in the shader
 cluster and for a quad sent twice have not been seen to fail on their own,
 because the mutants that reach them are caught first by the allocation and
-port checks.
+port checks. The queue level mutant is run with Rumur's deadlock detection
+off, so that the liveness property itself must catch it. Both mutants of the
+``disp_ready`` source pass with a free ``disp_ready`` and are run with
+``READY_WAITS_VALID`` set.
 
 .. list-table::
    :header-rows: 1
@@ -196,11 +221,18 @@ port checks.
      - pop ignores the port register
      - port register loaded before its handshake
    * - Stall
-     - ``disp_ready`` registered before ``stall_next``
-     - stage advanced two edges after ``disp_ready`` fell
+     - the held-quad source registered once more before ``stall_next``
+     - stage advanced two edges after a quad was held
    * - Stall
      - depth write held by ``stall_q``
      - depth read not written on the next edge
+   * - Stall
+     - ``!disp_ready`` a stall source with the port register empty, shader
+       cluster waiting for ``disp_valid``
+     - deadlock
+   * - Stall
+     - as above, with an empty port register filled under an allocation hold
+     - deadlock
 
 Results
 -------
@@ -228,25 +260,45 @@ threads.
      - below 1 s
    * - ``stall_rob4_queue3_tile4``
      - 4 entries, queue 3, tiles of up to 4 quads
-     - 258,245
-     - 2,396,218
-     - 18 s
+     - 191,705
+     - 1,836,050
+     - 13 s
    * - ``stall_rob4_queue3_tile2``
      - 4 entries, queue 3, tiles of up to 2 quads
-     - 64,885
-     - 583,434
-     - 4 s
+     - 45,441
+     - 428,082
+     - 2 s
+   * - ``stall_rob4_queue3_tile4_ready_waits``
+     - as ``stall_rob4_queue3_tile4``, ``READY_WAITS_VALID``
+     - 191,705
+     - 1,361,329
+     - 12 s
+   * - ``stall_rob4_queue3_tile2_ready_waits``
+     - as ``stall_rob4_queue3_tile2``, ``READY_WAITS_VALID``
+     - 45,441
+     - 301,049
+     - 2 s
    * - ``stall_rob6_queue4_tile2``
      - 6 entries, queue 4, tiles of up to 2 quads
-     - 2,635,111
-     - 33,568,910
-     - 248 s
+     - 1,856,497
+     - 24,990,998
+     - 156 s
+   * - ``stall_rob6_queue4_tile2_ready_waits``
+     - as ``stall_rob6_queue4_tile2``, ``READY_WAITS_VALID``
+     - 1,856,497
+     - 17,964,859
+     - 133 s
 
-The last run is made only with ``MODEL_LARGE=1``, because it comes close to the
-five-minute limit. A stall model with 5 entries, a queue of 4 and tiles of up
-to 4 quads took 462 s and was cut back to the sizes above. Tiles of 4 quads
-arrive faster than dispatch sends them, which fills the queue without any
-stall, and tiles of 2 quads give the longest runs of mixed markers and quads.
+The runs with ``READY_WAITS_VALID`` reach the same states as those with a
+free ``disp_ready``, because ``disp_ready`` changes nothing while the port
+register is empty. They fire fewer rules, and the liveness property is
+checked again on the narrower environment. The two 6-entry runs are made only
+with ``MODEL_LARGE=1``, because together they take close to five minutes. A
+stall model with 5 entries, a queue of 4 and tiles of up to 4 quads reached
+3,541,936 states in 288 s, too close to the limit, and was cut back to the
+sizes above. Tiles of 4 quads arrive faster than
+dispatch sends them, which fills the queue without any stall, and tiles of 2
+quads give the longest runs of mixed markers and quads.
 
 What the models leave out
 -------------------------
@@ -292,9 +344,9 @@ in every run.
    run. ``disp_data`` stays stable until the handshake, the next quad carries
    the next tag and no tag is sent twice.
 5. Freeze timing. In every run the testbench checks at the ports that no new
-   quad appears on the second edge after a cycle with ``disp_ready`` low. The
-   issue of depth reads is not seen at the ports and is checked in the stall
-   model only.
+   quad appears on the second edge after a cycle in which a quad was held at
+   the port. The issue of depth reads is not seen at the ports and is checked
+   in the stall model only.
 6. Stray returns. Returns for tags never allocated, for marker entries, for
    entries waiting at the drain and for entries already returned, and, with
    the buffer full, for both markers between the two bins and for its oldest
@@ -304,3 +356,7 @@ in every run.
 7. Returns in reverse order, in batches of 24 across the wrap from tag 127 to
    tag 0, with bin markers between the quads. The run fails unless a batch
    crosses the wrap and strays went to marker, waiting and returned entries.
+8. Shader cluster that waits for ``disp_valid``. The ``ready_after_valid``
+   run raises ``disp_ready`` only while ``disp_valid`` is high, first at
+   random and then in every such cycle, from reset on. It hangs under the old
+   stall source before the first quad.

@@ -8,11 +8,16 @@ const
   TILE_QUADS: 4;
   SEQ_LIMIT: 24;
 
+  -- Shader cluster that raises disp_ready only while disp_valid is high
+  READY_WAITS_VALID: false;
+
   -- Mutant switches, all false in the design
   LEVEL_IN_STALL: false;
   POP_IGNORES_PORT: false;
   STALL_EXTRA_STAGE: false;
   WRITE_HELD_BY_STALL: false;
+  READY_STALLS_EMPTY_PORT: false;
+  ALLOC_HOLD_POP: false;
 
 type
   tag_t: 0..ROB_SIZE-1;
@@ -63,6 +68,7 @@ type
 
 var
   stall_q: boolean;
+  alloc_hold_q: boolean;
   fill_q: boolean;
   read_stage: stage_t;
   vis_stage: stage_t;
@@ -75,7 +81,7 @@ var
   count: count_t;
   shader: array [tag_t] of shader_t;
   next_seq: seq_t;
-  ready_prev: boolean;
+  held_prev: boolean;
   drained: boolean;
 
 -- Helpers
@@ -161,13 +167,15 @@ end;
 
 ruleset ready: boolean; drain_in: drain_in_t; ret: return_t; source: source_t do
 rule "cycle"
-  (drain_in = 0 | drain_valid()) & (source = 0 | issue_open()) & return_ok(ret)
+  (drain_in = 0 | drain_valid()) & (source = 0 | issue_open()) & return_ok(ret) &
+  (!READY_WAITS_VALID | !ready | port.valid)
 ==>
 var
   almost_full: boolean;
   conflict: boolean;
   take: boolean;
   handshake: boolean;
+  held: boolean;
   pop: boolean;
   issue: boolean;
   write: boolean;
@@ -183,16 +191,21 @@ begin
   handshake := port.valid & ready;
   if POP_IGNORES_PORT then
     pop := !stall_q & level > 0;
-  else
+  elsif !ALLOC_HOLD_POP then
     pop := !stall_q & level > 0 & (!port.valid | ready);
+  elsif port.valid then
+    pop := !stall_q & level > 0 & ready;
+  else
+    pop := !alloc_hold_q & level > 0;
   end;
+  held := port.valid & !ready;
   issue := source != 0;
   full := count = ROB_SIZE;
   level_old := level;
 
-  -- Freeze two edges after disp_ready falls
-  if !ready_prev then
-    assert !pop & !issue "stage advanced two edges after disp_ready fell";
+  -- Freeze two edges after a quad is held at the port
+  if held_prev then
+    assert !pop & !issue "stage advanced two edges after a quad was held";
   end;
 
   -- The depth SRAM writes on the edge after every read
@@ -302,13 +315,20 @@ begin
 
   -- Registered stall and fill
   if STALL_EXTRA_STAGE then
-    stall_q := !ready_prev | almost_full | conflict;
+    stall_q := held_prev | almost_full | conflict;
+  elsif READY_STALLS_EMPTY_PORT then
+    stall_q := !ready | almost_full | conflict;
   else
-    stall_q := !ready | almost_full | conflict | (LEVEL_IN_STALL & level_old >= QUEUE_HIGH_WATER);
+    stall_q := held | almost_full | conflict | (LEVEL_IN_STALL & level_old >= QUEUE_HIGH_WATER);
+  end;
+
+  -- The allocation hold is the stall without its disp_ready source
+  if ALLOC_HOLD_POP then
+    alloc_hold_q := almost_full | conflict;
   end;
 
   fill_q := level_old >= QUEUE_HIGH_WATER;
-  ready_prev := ready;
+  held_prev := held;
 
   if take then
     renumber();
@@ -321,6 +341,7 @@ end;
 startstate "reset"
 begin
   stall_q := true;
+  alloc_hold_q := true;
   fill_q := false;
   read_stage.valid := false;
   undefine read_stage.item;
@@ -340,7 +361,7 @@ begin
   tail := 0;
   count := 0;
   next_seq := 0;
-  ready_prev := true;
+  held_prev := false;
   drained := false;
 end;
 
@@ -374,4 +395,4 @@ cover "quad queue full"
   level = QUEUE_SIZE;
 
 cover "port register held after disp_ready low"
-  port.valid & !ready_prev;
+  port.valid & held_prev;

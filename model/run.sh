@@ -16,7 +16,7 @@ echo "$(rumur --version)"
 
 failures=0
 
-# run NAME MODEL EXPECT [CONST=VALUE ...]
+# run NAME MODEL EXPECT [CONST=VALUE | --RUMUR-OPTION=VALUE ...]
 # EXPECT is "pass" or the text of the error the run must report.
 run() {
   local name=$1 model=$2 expect=$3
@@ -24,9 +24,14 @@ run() {
   local source="$build/$name.m"
   cp "$root/model/$model" "$source"
 
-  # Constant overrides
+  # Constant overrides and generator options
   local pair key value
+  local options=()
   for pair in "$@"; do
+    if [ "${pair#--}" != "$pair" ]; then
+      options+=("$pair")
+      continue
+    fi
     key=${pair%%=*}
     value=${pair#*=}
     if ! grep -q "^  $key: .*;" "$source"; then
@@ -38,7 +43,7 @@ run() {
   done
 
   # Generate and compile
-  if ! rumur --threads $threads --output "$build/$name.c" "$source" >"$build/$name.gen.log" 2>&1; then
+  if ! rumur --threads $threads "${options[@]}" --output "$build/$name.c" "$source" >"$build/$name.gen.log" 2>&1; then
     echo "FAIL  $name: rumur could not generate the verifier (see $build/$name.gen.log)"
     failures=$((failures + 1))
     return
@@ -91,20 +96,25 @@ run messages_accept_returned rop_messages.m "color written into another entry" A
 # Stall model, design
 run stall_rob4_queue3_tile4 rop_stall.m pass
 run stall_rob4_queue3_tile2 rop_stall.m pass TILE_QUADS=2 SEQ_LIMIT=16
+run stall_rob4_queue3_tile4_ready_waits rop_stall.m pass READY_WAITS_VALID=true
+run stall_rob4_queue3_tile2_ready_waits rop_stall.m pass READY_WAITS_VALID=true TILE_QUADS=2 SEQ_LIMIT=16
 
 # Stall model, thresholds one step too late
 run stall_almost_full_late rop_stall.m "allocation into a full reorder buffer" ROB_ALMOST_FULL=4
 run stall_high_water_late rop_stall.m "quad queue overflow" QUEUE_HIGH_WATER=3
 
 # Stall model, mutants
-run stall_level_in_stall rop_stall.m "liveness property \"the drain always retires again\" violated" LEVEL_IN_STALL=true
+run stall_level_in_stall rop_stall.m "liveness property \"the drain always retires again\" violated" LEVEL_IN_STALL=true --deadlock-detection=off
 run stall_pop_ignores_port rop_stall.m "port register loaded before its handshake" POP_IGNORES_PORT=true
-run stall_extra_stage rop_stall.m "stage advanced two edges after disp_ready fell" STALL_EXTRA_STAGE=true
+run stall_extra_stage rop_stall.m "stage advanced two edges after a quad was held" STALL_EXTRA_STAGE=true
 run stall_write_held rop_stall.m "depth read not written on the next edge" WRITE_HELD_BY_STALL=true
+run stall_ready_stalls_empty_port rop_stall.m "deadlock" READY_STALLS_EMPTY_PORT=true READY_WAITS_VALID=true
+run stall_alloc_hold_pop rop_stall.m "deadlock" READY_STALLS_EMPTY_PORT=true ALLOC_HOLD_POP=true READY_WAITS_VALID=true
 
 # Larger stall model, on request
 if [ "${MODEL_LARGE:-0}" = 1 ]; then
   run stall_rob6_queue4_tile2 rop_stall.m pass ROB_SIZE=6 ROB_ALMOST_FULL=5 QUEUE_SIZE=4 QUEUE_HIGH_WATER=3 TILE_QUADS=2 SEQ_LIMIT=24
+  run stall_rob6_queue4_tile2_ready_waits rop_stall.m pass ROB_SIZE=6 ROB_ALMOST_FULL=5 QUEUE_SIZE=4 QUEUE_HIGH_WATER=3 TILE_QUADS=2 SEQ_LIMIT=24 READY_WAITS_VALID=true
 fi
 
 if [ $failures -ne 0 ]; then

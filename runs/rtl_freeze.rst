@@ -54,3 +54,17 @@ against the plan's 50,000, with ``BLEND_LANES`` at 4, the largest value the plan
 outline can't shrink below the macro row. Adding cells to reach 52% is not allowed, so the miss is
 listed as open. ``flow/settings.tcl`` now fixes ``outline_side`` at 153.90 um, the value the flow
 computed for the final run.
+
+Changes after the freeze
+------------------------
+
+Two commits change the RTL after the freeze. The outline and the flow settings stay as they are.
+
+- d119b92 makes dispatch backpressure a quad held at the port (``disp_valid`` high with
+  ``disp_ready`` low) in place of ``disp_ready`` low alone. A shader cluster that raises
+  ``disp_ready`` only once it sees ``disp_valid`` hung the block, as the ``ready_after_valid`` run
+  showed. ``rop_stall`` gains one input and one gate.
+- 55e99a3 moves the four copies of the raster's step-multiple functions into ``rop_pkg``. The
+  logic is the same, and the runs give the same cycle counts.
+
+Layout run r8 rebuilds the layout from these sources with the frozen outline.
