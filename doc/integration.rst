@@ -91,7 +91,7 @@ answer only while ``clk`` is the faster clock. In the shift mode both clocks run
 at 100 MHz with ``scan_en`` at 1. No port is on a divided clock. The 16 scan
 chains are stitched in layout, and chain 15 is the ``hclk`` chain.
 
-``make gds`` builds the GDS, the final DEF and the final netlist. The LEF
-abstract, the Liberty models, the SPEF and the written SDC are not built by
-the flow yet. The first full sign-off (layout run r2) measured a ``clk`` skew
-of 28 ps. The clock insertion delay at the ports is not listed yet.
+``make gds`` builds the GDS, the final DEF and the final netlist, and ``make
+views`` adds the LEF abstract, the SS, TT and FF Liberty models (each written
+in a session of its own, with only that corner loaded), the SPEF and the
+written SDC.
