@@ -742,8 +742,8 @@ Results
      - Source
    * - Placed cells, ``BLEND_LANES`` = 4
      - about 50,000
-     - 54,093 (43,384 after synthesis)
-     - layout run r7, sign-off
+     - 54,357 (43,331 after synthesis)
+     - layout run r8, sign-off
    * - In-bin rate (quads per 1000 cycles)
      - 900 or more
      - 961 (948 to 974 over seeds 1 to 10)
@@ -754,30 +754,30 @@ Results
      - ``workload`` run
    * - Starting utilization
      - 52%
-     - 47.9%, a miss set by the macro row
-     - floorplan of run r7
+     - 48.4%, a miss set by the macro row
+     - floorplan of runs r7 and r8
    * - SLVT share
      - 28% at most
-     - 5.8%
-     - final netlist of run r7
+     - 6.1%
+     - final netlist of run r8
    * - Setup slack at SS
      - 0 or more
-     - +39.0 ps (estimate)
-     - layout run r7, sign-off
+     - +35.4 ps (estimate)
+     - layout run r8, sign-off
    * - Hold slack at FF
      - 0 or more
-     - +9.0 ps (estimate)
-     - layout run r7, sign-off
+     - +9.1 ps (estimate)
+     - layout run r8, sign-off
    * - Static IR drop
      - 3% at most
      - 2.36%
-     - layout run r7, sign-off
+     - layout run r8, sign-off
    * - Power
      -
      - 73.7 mW (estimate)
-     - layout run r7, sign-off
+     - layout run r8, sign-off
 
 The rates come from the default seed, with the range over ten seeds in
 parentheses. The timing and power figures rest on the typical-only SRAM views
-and are estimates. Run r7 ended in SIGNOFF PASS; the runs before it, and the
+and are estimates. Runs r7 and r8 ended in SIGNOFF PASS; the runs before, and the
 causes and fixes of their failures, are recorded with the layout runs.

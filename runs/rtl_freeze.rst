@@ -49,7 +49,10 @@ the macro row sets the side. Rounded up to the 0.54 um step,
    * - Starting utilization
      - 47.9% (target 52%)
 
-The starting utilization misses its target by 4.1 points. The design came in at about 40,000 cells
+With the register-keep policy that synthesis took on later (run r7), the floorplan of the same
+outline reads 48.4% (6,521 um2 of standard cells, which at 52% would ask for a side of 148.5 um).
+
+The starting utilization misses its target by 3.6 to 4.1 points. The design came in at about 40,000 cells
 against the plan's 50,000, with ``BLEND_LANES`` at 4, the largest value the plan allows, and the
 outline can't shrink below the macro row. Adding cells to reach 52% is not allowed, so the miss is
 listed as open. ``flow/settings.tcl`` now fixes ``outline_side`` at 153.90 um, the value the flow

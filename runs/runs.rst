@@ -92,3 +92,12 @@ sign-off's cell and macro area (taps aside) for runs that went through sign-off.
      - 0
      - 408, 0 (s/o) / 0
      - 18,929 (s/o)
+   * - r8
+     - layout_r8_review_fixes
+     - GDS, full sign-off: PASS
+     - +35.4 (s/o)
+     - 0
+     - +9.1 (s/o)
+     - 0
+     - 408, 0 (s/o) / 0
+     - 18,935 (s/o)
