@@ -125,9 +125,11 @@ equiv: $(BUILD)/equiv.stamp
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
-# CI: the bench, the flow through placement, equivalence, early sign-off, the floorplan check and the
-# tests of the own checks, each run even when one before it failed, with a count at the end
-CI_STEPS := tool-versions bench xcheck test-xcheck place equiv early check-floorplan test-check-floorplan test-flow-checks test-netlist-report
+# CI: the bench, the flow through placement, equivalence, early sign-off, the floorplan check, the flow
+# on to the GDS and the tests of the own checks, each run even when one before it failed, with a count
+# at the end
+CI_STEPS := tool-versions bench xcheck test-xcheck place equiv early check-floorplan test-check-floorplan test-flow-checks \
+  test-netlist-report gds test-scan-shift test-check-utilization test-check-clocks
 
 flow-ci: place equiv early check-floorplan test-check-floorplan test-flow-checks test-netlist-report
 
