@@ -4,35 +4,36 @@ Limmat-ROP is the raster and output-merge slice of a phone GPU. It takes screen-
 one 64x64-pixel bin at a time, rasterizes them into 2x2 quads, tests depth before shading, sends the
 visible quads to the shader cluster, puts the shaded quads back into issue order, blends them into an
 on-chip color buffer and writes each finished bin to the L2 over AXI4. One slice retires one quad per
-cycle at 1.0 GHz. The block is hardened flat on ASAP7, with 54,093 placed cells and ten SRAM macros
+cycle at 1.0 GHz. The block is hardened flat on ASAP7, with 54,357 placed cells and ten SRAM macros
 in an L-shaped outline of 307.8 x 153.9 um whose northeast 153.9 x 76.95 um is left for the texture
 unit.
 
-![Layout of limmat_rop, run r7](runs/layout.png)
+![Layout of limmat_rop, run r8](runs/layout.png)
 
-The block is signed off: the full run of the installed `signoff` command, layout run r7, ended in
+The block is signed off: the full run of the installed `signoff` command, layout run r8, ended in
 SIGNOFF PASS, and the project's own checks passed on the same layout. One target that the command
 does not judge is missed: the starting utilization (see below).
 
 ## Targets and results
 
-All figures come from layout run r7 (`runs/layout_r7_signoff_pass.rst`, recorded in
-`runs/signoff.csv`), made by `make signoff` on the sources of commit 1a3cdcb, with the RTL frozen at
-commit 7038572. Slack, power and IR drop rest on the SRAMs' typical-only views, so paths through a
+All figures come from layout run r8 (`runs/layout_r8_review_fixes.rst`, recorded in
+`runs/signoff.csv`), made by `make signoff` on the sources of commit 55e99a3: the RTL frozen at
+commit 7038572 with the two changes after the freeze that `runs/rtl_freeze.rst` lists, and the
+frozen outline. Slack, power and IR drop rest on the SRAMs' typical-only views, so paths through a
 macro are estimates.
 
-| Target | Specification | Measured (r7) |
+| Target | Specification | Measured (r8) |
 |---|---|---|
-| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 5% OCV | setup slack +39.0 ps at SS, TNS 0, in both modes |
-| Hold | met at FF as well | hold slack +9.0 ps at FF |
+| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 5% OCV | setup slack +35.4 ps at SS, TNS 0, in both modes |
+| Hold | met at FF as well | hold slack +9.1 ps at FF |
 | Fabric clock | 400 MHz, asynchronous | timed with the crossings bounded at 1.0 ns; crossings check passes |
 | Uncertainty | 30 ps setup, 8 ps hold | as specified in the constraints; sdc check passes |
-| Port budgets | prim 550 ps, disp and shd 400 ps, axi 500 ps, AHB 1.25 ns | as specified, from the mean clock arrival; port skew 26 ps of the 30 ps allowed |
+| Port budgets | prim 550 ps, disp and shd 400 ps, axi 500 ps, AHB 1.25 ns | as specified, from the mean clock arrival; port skew 19 ps of the 30 ps allowed |
 | Modes | functional, scan shift at 100 MHz | both timed at SS, TT and FF (42 of 42 slack items) |
 | Full scan and clock gating | throughout | 16 chains, every flop but the reset synchronizer's, shift checked through every chain; 111 clock gates |
-| Size | about 50,000 placed cells, ten macros | 54,093 placed cells (43,384 after synthesis), `BLEND_LANES` = 4 |
-| Starting utilization | 52% | **47.9%: missed**, the macro row sets the side (open) |
-| SLVT share | at most 28% of cells | 5.8% |
+| Size | about 50,000 placed cells, ten macros | 54,357 placed cells (43,331 after synthesis), `BLEND_LANES` = 4 |
+| Starting utilization | 52% | **48.4%: missed**, the macro row sets the side (open) |
+| SLVT share | at most 28% of cells | 6.1% |
 | Routing layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; grid to M9 |
 | Static IR drop | at most 3% per rail | 2.36% at 73.7 mW |
 | Stall and broadcast | closed with no multicycle or false path | no exception on either; the 8 exceptions are the clock crossings, `rst_n` and the `scan_en` case analysis |
@@ -42,24 +43,27 @@ macro are estimates.
 
 ## Closed and open
 
-Closed: the specification and review table, the Murphi models of the reorder protocol and the stall
-pipeline, the RTL (frozen), the reference model and the nine-run testbench with 99.9% line and 99.1%
-branch coverage and every drawn mutant caught, the constraints of both modes, the flow from
+Closed: the specification and review tables (with the six cases of the second review), the Murphi
+models of the reorder protocol and the stall pipeline, the RTL, the reference model and the
+eleven-run testbench with 99.9% line and 99.1% branch coverage and every drawn mutant caught, the constraints of both modes, the flow from
 synthesis to GDS, the hand-off views, and the full sign-off.
 
 Open, with its figure in `signoff/pending`:
 
-- `starting_utilization`: 47.9% against 52%. The row of seven 256x128 macros with its pin channels
-  needs a side of 153.90 um, while the cells and macros alone would need 147.8 um at 52%
+- `starting_utilization`: 48.4% against 52%. The row of seven 256x128 macros with its pin channels
+  needs a side of 153.90 um, while the cells and macros alone would need 148.5 um at 52%
   (`runs/rtl_freeze.rst`). The design is not padded to reach it.
 
 Weak points, written down so that they are not mistaken for closed:
 
-- Hold has 9 ps of margin at FF and port skew 26 of 30 ps.
+- Hold has 9 ps of margin at FF.
+- Dispatch backpressure is a quad held at the port. With the port register empty, `disp_ready` low
+  stalls nothing, so that `disp_valid` never waits for `disp_ready`; the freeze within three cycles
+  counts from a refused quad, not from `disp_ready` falling alone (`doc/spec.rst`, stall).
 - The sign-off DRC deck samples 100 of the die's 496 windows.
 - IR drop is taken with ideal supplies over the M9 pins, not at bump positions.
 - The equivalence check that CI runs on the placed netlist uses weakened settings (`tools/README.rst`);
-  the sign-off's own equivalence and RTL checks passed in full on r7.
+  the sign-off's own equivalence and RTL checks passed in full on r8.
 - A guard in `rop_color` for a reorder entry of a fourth kind can't be reached from the ports, so a
   mutant there would survive if it is drawn.
 
@@ -71,7 +75,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the testbench with coverage and mutants through the sign-off command, the four-state check
 after reset, the flow through placement, equivalence of the placed netlist with the RTL, the early
-sign-off on the placed design and the floorplan check, in about 10 minutes on 4 cores.
+sign-off on the placed design and the floorplan check, then the flow on to the GDS and the tests of
+the project's own sign-off scripts, each on its bad input, in about 10 minutes on 4 cores.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, runs the sign-off command in full
 and then the project's own checks on the same layout: scan shift through every chain, floorplan and
