@@ -87,3 +87,10 @@ load_ff = 5.0
 figure = "fill_efficiency_pct"
 value = "bench_bin_quads_per_kcycle * 0.4 / bench_blend_lanes"
 min = 90.0
+
+# Outline fixed at RTL freeze: 52% starting utilization over the L for the frozen netlist's
+# 17,195 um2 of cells and macros at the floorplan gives a side of 148.50 um, so the bounding box
+# of the L is 297.00 x 148.50 um
+[[goal]]
+figure = "die_area_um2"
+max = 44105.0
