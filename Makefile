@@ -189,18 +189,26 @@ test-scan-shift:
 	  tail -20 $(LOG_DIR)/scan_shift_test.log; exit 1; fi
 
 # Utilization over the L, floorplan and chains on the final database, and the utilization check's own
-# test on a floorplan report whose starting utilization is over the target
+# tests on floorplan reports whose starting utilization is over the target, and at the earlier side
 check-final-floorplan: $(BUILD)/15_final.odb.sha
 	@CHECK_DB=$(BUILD)/15_final.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(LOG_DIR)/check_final_floorplan.log 2>&1; \
 	  status=$$?; sed -n '/^check /,$$p' $(LOG_DIR)/check_final_floorplan.log; exit $$status
 
+# A case's floorplan report stands in for the flow's, and the check must fail with the message given.
+define utilization_case
+CHECK_DB=$(BUILD)/15_final.odb REPORTS_DIR=tests/cases/$(1) $(PNR_RUN) scripts/check_floorplan.tcl \
+  > $(LOG_DIR)/check_utilization_$(1).log 2>&1; status=$$?; \
+if [ $$status -eq 1 ] && grep -q '^check utilization FAIL.*$(2)' $(LOG_DIR)/check_utilization_$(1).log; then \
+  echo "utilization check on tests/cases/$(1): fails as it should"; \
+else echo "utilization check on tests/cases/$(1): exit $$status, without the utilization failure"; \
+  sed -n '/^check /,$$p' $(LOG_DIR)/check_utilization_$(1).log; failed=1; fi
+endef
+
 test-check-utilization: $(BUILD)/15_final.odb.sha
-	@CHECK_DB=$(BUILD)/15_final.odb REPORTS_DIR=tests/cases/over_utilized $(PNR_RUN) scripts/check_floorplan.tcl \
-	  > $(LOG_DIR)/check_utilization_test.log 2>&1; status=$$?; \
-	if [ $$status -eq 1 ] && grep -q '^check utilization FAIL.*starting utilization 58.0% over 52%' $(LOG_DIR)/check_utilization_test.log; then \
-	  echo "utilization check on tests/cases/over_utilized: fails as it should"; \
-	else echo "utilization check on tests/cases/over_utilized: exit $$status, without the utilization failure"; \
-	  sed -n '/^check /,$$p' $(LOG_DIR)/check_utilization_test.log; exit 1; fi
+	@failed=0; \
+	$(call utilization_case,over_utilized,starting utilization 58.00% is not 52%); \
+	$(call utilization_case,old_side,starting utilization 48.36% is not 52%.*a side of 153.36 um would still hold); \
+	exit $$failed
 
 # Clock skew and insertion delay per clock at both corners, and the check's own test on a layout whose
 # clock root buffer was moved to the far corner of the die

@@ -458,46 +458,88 @@ The L has an area of 2a x a - a x a/2 = 1.5 a\ :sup:`2`. Utilization counts
 cells and macros over that area. The ten macros take 10,674 um\ :sup:`2`
 (9,831 for the seven 256x128 and 843 for the three 128x64).
 
-The floorplan takes the larger of two sides and rounds it up to a step of two
-rows (0.54 um): the side at which cells and macros fill 52% of the L, and the
-width of the macro row. With the cell area of the trial synthesis, 52% alone
-gives a = 145.7 um. The macro row needs 153.58 um, so it sets a = 153.90 um
-and an outline of 307.80 x 153.90 um, and the starting utilization comes out
-at 46.7%, short of the 52% target. The floorplan check passes a starting
-utilization under the target only while the macro row sets the side. At RTL
-freeze the side is fixed in the flow settings.
+The side is fixed at RTL freeze from the frozen netlist. Its 6,521 um\ :sup:`2`
+of standard cells and the macros make 17,195 um\ :sup:`2` at the floorplan,
+and 52% of the L needs a = sqrt(17,195 / (0.52 x 1.5)) = 148.47 um. On the
+step of two rows (0.54 um) that gives a = 148.50 um, an outline of 297.00 x
+148.50 um (44,104.5 um\ :sup:`2` of bounding box) and a starting utilization
+of 51.98%, which is 52.0% to the target's precision. The flow settings hold
+the side, and the floorplan check fails unless the starting utilization rounds
+to 52.0%.
 
 Macro row
 ~~~~~~~~~
 
 The 256x128 macros are 84 um tall and do not fit the lower band (a/2 =
-77 um). All seven stand in one row along the north edge of the west half, in
-the order D0 D1 D2 C0 C1 C2 C3 from x = 0. They are placed MY or R0 in pairs
-that face each other across 8 um pin channels (D0 and D1, D2 and C0, C1 and
-C2). C3 faces east into a 12 um channel that ends on the notch's east-facing
-edge, where ``disp_*`` enters. The row's top stays under the core's north
-edge on a 2.16 um grid, which puts its bottom at y = 69.12 um. Every channel
-opens south onto one logic band below it that runs from the west pins to
-x = 2a, so no unit's traffic crosses a macro. Rows in the pin channels are
-under 14 um wide, and the tap script places a tap in every one of them.
+74.25 um). All seven stand in one row along the north edge of the west half,
+in the order D0 D1 D2 C0 C1 C2 C3 from x = 0. They are placed MY or R0 in
+pairs that face each other across pin channels (D0 and D1, D2 and C0, C1 and
+C2). C3 faces east into the dispatch channel, which ends on the notch's
+east-facing edge, where ``disp_*`` enters. The row's top stays under the
+core's north edge on a 2.16 um grid (the step that puts both the macros' M4
+pins on tracks and their edges on row boundaries), which puts its bottom at
+y = 62.64 um. Every channel opens south onto one logic band, 62 um high, that
+runs from the west pins to x = 2a, so no unit's traffic crosses a macro.
+
+At a = 148.50 um the row has 148.50 - 0.54 (west core margin) - 7 x 16.72 =
+30.92 um left for the three pin channels and the dispatch channel together.
+At the earlier side the channels took 36.00 um (three of 8 um and one of
+12 um), so 5.08 um have to go. We size each channel from what it has to
+carry rather than from what it carried before.
+
+A pin channel holds the pins of two macros, 267 signal pins each on M4 at a
+0.288 um pitch along the facing edges. The macros obstruct only M1 to M4, so
+a net does not have to run along the channel to leave. Each pin is entered on
+M4 from the channel (no V4 within 0.1 um of a pin edge, see layout run r3),
+goes up through V4 and V5, and can then leave on M6 over its own macro and
+drop south on M5 or M7 above it. Over one macro there are 348 M5 tracks and
+261 M7 tracks, less 6% and 12% for the straps, so every one of its 267 nets
+can go south over the macro itself. Even the 8 um channels had only 166 M5
+tracks for the 534 pins they served, so most nets already left over the
+macros. The channel therefore needs room for the pin stubs and their vias
+(about 0.5 um a side, inside the 1.08 um placement halo on either side), and
+for a few rows of cells between the halos: the hold buffers on the macros'
+inputs, the clock buffer that each macro has beside its pins, and one tap in
+every row. The halos take 2.16 um, and 4.14 um of rows (about 76 sites) hold
+those cells with room to spare, which makes 6.30 um.
+
+The dispatch channel holds C3's pins on its west side and carries the 66
+``disp_*`` signals from the notch edge to dispatch at the inner corner, about
+62 um south. Those nets enter on M4 and run south on M5, 66 tracks or 3.17 um,
+next to one M5 strap pair (0.31 um) and the port buffers. With C3's halo
+(1.08 um, which also holds its pin stubs) and 0.54 um of core margin at the
+notch edge, it needs about 5.1 um. Two splits of the 30.92 um fit:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Width (um)
+     - Narrow pin channels (um)
+     - Narrow dispatch channel (um)
    * - Core margin at the west edge
+     - 0.54
      - 0.54
    * - 7 macros at 16.72 um
      - 117.04
-   * - 3 shared pin channels at 8 um
-     - 24.00
+     - 117.04
+   * - 3 shared pin channels
+     - 3 x 6.30 = 18.90
+     - 3 x 8.00 = 24.00
    * - C3's channel toward ``disp_*``
      - 12.00
+     - 6.92
    * - Row
-     - 153.58
+     - 148.48
+     - 148.50
 
-The floorplan stops with an error when C3's channel comes out under 12 um.
+Both keep the data flow of the plan. The first keeps the wide channel where
+the quad traffic from the notch meets C3's pins and the dispatch logic, and
+narrows the channels whose nets can leave over the macros. The second keeps
+the pin channels that routed in every earlier run and gives the dispatch
+channel only what its nets need. Each is judged at global route (overflow by
+layer, the congestion over every channel and the band south of the row, and
+placed WNS at SS), and the flow settings hold the chosen one. The floorplan
+stops with an error when C3's channel comes out under the width set.
 
 The three reorder macros stand in the lower band under the notch's
 north-facing edge, next to the shaded-return pins. Setup sits near the
@@ -520,7 +562,7 @@ Pins
      - clocks and resets, ``prim_*``, ``ahb_*``, ``scan_*``
      - 190
      - M4
-     - 0.336
+     - 0.288
    * - notch, east-facing, x = a
      - ``disp_*``
      - 66
@@ -537,10 +579,10 @@ Pins
      - M5
      - 0.432
 
-D0 stands against the west edge from y = 69.12 um up, so the west pins share
-the edge below it. At seven M4 tracks per pin, with a gap of 1.44 um between
-the three groups, they take 67.7 um of the 68.0 um below D0's halo, which
-makes the west edge the densest. The pins on M5 step over the M5 power
+D0 stands against the west edge from y = 62.64 um up, so the west pins share
+the edge below it, where 61.56 um are free below D0's halo. At six M4 tracks
+per pin (the macros' own pin pitch), with a gap of 1.44 um between the three
+groups, they take 58.6 um, which makes the west edge the densest. The pins on M5 step over the M5 power
 straps. The pin placement script stops with an error when an edge runs out of
 room. The pin order is listed in the interface specification.
 

@@ -56,7 +56,7 @@ puts $report [format "l_area_um2 %.1f" $l_area]
 puts $report [format "row_area_um2 %.1f in %d rows" $row_area $rows]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
-puts $report [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $l_area}]]
+puts $report [format "utilization_pct %.2f" [expr {100 * ($cell_area + $macro_area) / $l_area}]]
 close $report
 
 save_stage 1_floorplan

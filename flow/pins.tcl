@@ -67,7 +67,7 @@ proc place_edge {edge layer names start pitch} {
 
 # West edge, from the south corner up to the first macro of the row
 # Fabric interface lowest, then scan, then the core clock, reset and primitive input next to setup.
-set west_pitch 0.336
+set west_pitch 0.288
 set group_gap 1.44
 set y 1.0
 set y [place_edge west $pin_layer_west [concat hclk ahb_hresetn ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp \

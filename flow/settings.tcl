@@ -1,10 +1,10 @@
 # Layout settings of limmat_rop, by stage (um)
 
 # Floorplan
-# The side a of the L is found from the netlist's area at this utilization, and is never less than the
-# macro row needs. The outline is frozen with the RTL, at the side that the macro row sets.
+# The side a of the L is found from the netlist's area at this utilization. The outline is frozen with the
+# RTL, at the side where the frozen netlist fills 52% of the L.
 set utilization 0.52
-set outline_side 153.90
+set outline_side 148.50
 set site asap7sc7p5t
 set side_step 0.54
 set core_margin 0.54

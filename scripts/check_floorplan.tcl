@@ -106,18 +106,15 @@ if {![file exists $floorplan_report]} {
     if {abs($start_side - [um $side]) > 0.001} {
       lappend faults "side [um $side] differs from the floorplan's $start_side"
     }
-    if {$start_pct > 100 * $utilization + 0.5} {
-      lappend faults [format "starting utilization %.1f%% over %.0f%%" $start_pct [expr {100 * $utilization}]]
+    # The target is a whole percent, and the side is the least on its step at which cells and macros fill
+    # no more than the target.
+    if {round($start_pct) != round(100 * $utilization)} {
+      lappend faults [format "starting utilization %.2f%% is not %.0f%%" $start_pct [expr {100 * $utilization}]]
     }
-    if {$start_pct < 100 * $utilization - 2.0 && $outline_side eq ""} {
-      set row $core_margin
-      set macro_width [um [[[ord::get_db] findMaster [lindex $row_macros 0]] getWidth]]
-      foreach {role orient gap} $macro_row {
-        set row [expr {$row + $macro_width + $gap}]
-      }
-      if {[um $side] > $row + $dispatch_channel + $side_step} {
-        lappend faults [format "starting utilization %.1f%% under %.0f%% without the macro row binding" $start_pct [expr {100 * $utilization}]]
-      }
+    set smaller [expr {$start_side - $side_step}]
+    set smaller_pct [expr {$start_pct * $start_side * $start_side / ($smaller * $smaller)}]
+    if {$smaller_pct <= 100 * $utilization} {
+      lappend faults [format "a side of %.2f um would still hold the cells and macros at %.2f%%" $smaller $smaller_pct]
     }
   }
 }
