@@ -1,0 +1,38 @@
+# Testbench runs with the RTL's assertions on
+
+ASSERTS_DIR = $(BUILD)/asserts
+ASSERTS_MODELS = $(sort $(wildcard tb/models/*.sv))
+ASSERTS_CASE := tests/cases/assert_port_stable.patch
+
+# Poppy keeps assertions on unless --no-assert is given. Each run also keeps an output thread beside
+# its one simulation thread, so two runs at a time hold the step to four threads.
+ASSERTS_SIM := poppy sim --threads 1 --build-threads 1
+ASSERTS_JOBS := 2
+ASSERTS_RUN_SECONDS := 60
+
+ASSERTS_RUN = python3 tools/asserts.py --design design.json --simulator '$(ASSERTS_SIM)' \
+  --jobs $(ASSERTS_JOBS) --seconds $(ASSERTS_RUN_SECONDS) $(addprefix --model ,$(ASSERTS_MODELS))
+
+# Every run of design.json on the RTL
+asserts:
+	@poppy --version | grep -q '^$(SIM_VERSION) ' || { echo "asserts: the simulator is not $(SIM_VERSION)"; exit 1; }
+	@$(ASSERTS_RUN) --out $(ASSERTS_DIR)/runs
+
+# A copy of the RTL whose dispatch port reloads while a quad waits must fail the backpressure run on
+# a_port_stable, and on no other assertion.
+ASSERTS_CASE_DIR = $(ASSERTS_DIR)/case
+ASSERTS_CASE_ASSERTION := limmat_rop_tb.dut.u_dispatch.a_port_stable
+
+test-asserts:
+	@rm -rf $(ASSERTS_CASE_DIR) && mkdir -p $(ASSERTS_CASE_DIR)
+	@cp -r rtl $(ASSERTS_CASE_DIR)/
+	@patch -s -p1 --no-backup-if-mismatch -d $(ASSERTS_CASE_DIR) < $(ASSERTS_CASE)
+	@$(ASSERTS_RUN) --root $(ASSERTS_CASE_DIR) --run test=backpressure --out $(ASSERTS_CASE_DIR)/runs \
+	  > $(ASSERTS_CASE_DIR)/summary.log 2>&1; status=$$?; cat $(ASSERTS_CASE_DIR)/summary.log; \
+	if [ $$status -eq 1 ] && grep -q '^asserts test=backpressure FAIL' $(ASSERTS_CASE_DIR)/summary.log \
+	  && grep -q '^  assertion $(ASSERTS_CASE_ASSERTION) failed' $(ASSERTS_CASE_DIR)/summary.log \
+	  && ! grep '^  assertion ' $(ASSERTS_CASE_DIR)/summary.log | grep -vq ' $(ASSERTS_CASE_ASSERTION) '; then \
+	  echo "test-asserts pass: $(ASSERTS_CASE) fails on a_port_stable alone"; \
+	else echo "test-asserts FAIL: exit $$status, without the failure of a_port_stable alone"; exit 1; fi
+
+.PHONY: asserts test-asserts
