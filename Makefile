@@ -22,6 +22,7 @@ $(HASH_DIR)/%.sha: % FORCE
 include tools/tools.mk
 include model/Makefile.inc
 include tools/xcheck.mk
+include tools/asserts.mk
 
 # Synthesis
 SYNTH_INPUTS := $(SYNTH_FILES) $(SDC_FILES) tools/synth.tcl scripts/netlist_report.py
@@ -129,7 +130,7 @@ bench:
 # on to the GDS and the tests of the own checks, each run even when one before it failed, with a count
 # at the end
 CI_STEPS := tool-versions bench xcheck test-xcheck place equiv early check-floorplan test-check-floorplan test-flow-checks \
-  test-netlist-report gds test-scan-shift test-check-utilization test-check-clocks
+  test-netlist-report gds test-scan-shift test-check-utilization test-check-clocks asserts test-asserts
 
 flow-ci: place equiv early check-floorplan test-check-floorplan test-flow-checks test-netlist-report
 
