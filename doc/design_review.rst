@@ -259,6 +259,110 @@ behaviour put back was run against it, to see that the run fails there.
        parities. A copy that resets the held word fails it.
      - covered
 
+Floorplan at the 148.50 um side
+-------------------------------
+
+When the side was fixed at 148.50 um, the new floorplan and its derivation
+(the specification's floorplan section) went to one more reviewer, again with
+only the requirements and the plan, before the first layout run at that side.
+The reviewer worked the channel widths, pin budgets and power against the
+kit's LEF files by hand and ran no flow. Findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - With 6.30 um pin channels the rows between the halos are 4.14 um wide.
+       At the strap offset of earlier runs (0.30 um) the D0 and D1 channel's
+       rows hold only the edge of a VSS strap and no VDD strap, so their rails
+       would float.
+     - serious
+     - The narrow-channel split moves the M5 straps to an offset of 3.78 um,
+       where each channel's rows hold a pair with 0.18 um to spare. The 8 um
+       channels hold a pair at any offset.
+     - Derivation in the specification's floorplan section, and the power
+       grid of each attempt's layout run
+     - fixed
+   * - F2
+     - A check that wants the starting utilization to round to 52.0% leaves
+       about 22 um\ :sup:`2` of play, less than the taps of the channels add.
+     - moderate
+     - The check counts the synthesized netlist's cells before taps and wants
+       52% to the target's whole percent, with no smaller side on the step
+       that would still hold the design.
+     - Floorplan check and its test on a report at the earlier side
+     - fixed
+   * - F3
+     - The kit's default macro halo is 2 um. With it a 6.30 um channel keeps
+       only 2.30 um of rows.
+     - remark
+     - Already in the flow: taps and the macro grid take the 1.08 um halo
+       from the flow settings.
+     - Flow settings
+     - no change
+   * - F4
+     - Macro origins snapped to the site grid could lose up to 0.37 um along
+       the row and trip the channel-width stop.
+     - remark
+     - Already in the flow: macros are placed at their exact positions
+       (earlier runs show origins off the site grid), and the row has 0.02 um
+       spare in the first split and none in the second.
+     - Macro report of each run
+     - no change
+   * - F5
+     - The dispatch channel's budget left out the strap spacing (0.48 um, not
+       0.31), C3's clock and hold buffers, and gave the wire run to dispatch
+       wrongly.
+     - remark
+     - The derivation now counts them, and the wires alone need about
+       5.3 um against the 6.92 um of the second split.
+     - Specification's floorplan section
+     - fixed
+   * - F6
+     - The west-edge budget counts four groups of pins.
+     - remark
+     - The pins stand in three groups with two gaps, as the derivation now
+       says: 58.6 um of the 61.56 um free.
+     - Pin placement stop
+     - fixed
+   * - F7
+     - M6 straps block about 16% of M6, so some macro pins can't leave on M6
+       at their own height, and whether nets already left over the macros at
+       8 um is not shown.
+     - risk
+     - Judged at global route for each attempt.
+     - Layout run records
+     - open until the runs
+   * - F8
+     - The register files' pins are denser (210 at 0.144 um) and their
+       channel is not derived.
+     - remark
+     - The reorder macros stand as in every earlier run, where their pin edge
+       was the tightest area of global route without overflow.
+     - Layout run r5
+     - no change
+   * - F9
+     - The depth loop's wire budget should count the hold buffers on the
+       depth macros' write data.
+     - remark
+     - The loop is timed at SS in every run, hold buffers included.
+     - Sign-off timing
+     - no change
+   * - F10
+     - The south and north-facing notch edges lose 5.4 um each. The south edge
+       keeps about 6 um spare.
+     - remark
+     - The pin placement stops with an error when an edge runs out.
+     - Pin placement stop
+     - no change
+
 The runs are those of the top-level testbench, described in the
 specification's verification section. The Murphi models and the testbench
 cases taken from them are described in the protocol models document.

@@ -463,9 +463,13 @@ of standard cells and the macros make 17,195 um\ :sup:`2` at the floorplan,
 and 52% of the L needs a = sqrt(17,195 / (0.52 x 1.5)) = 148.47 um. On the
 step of two rows (0.54 um) that gives a = 148.50 um, an outline of 297.00 x
 148.50 um (44,104.5 um\ :sup:`2` of bounding box) and a starting utilization
-of 51.98%, which is 52.0% to the target's precision. The flow settings hold
-the side, and the floorplan check fails unless the starting utilization rounds
-to 52.0%.
+of 51.98%. Utilization at the floorplan counts the synthesized netlist's
+cells (before taps, scan, the clock tree and repair) and the macros. The
+netlist as it now stands, after the second review's stall fix, has
+6,507 um\ :sup:`2` of cells and starts at 51.94%. A side one step smaller
+(147.96 um) would start at 52.3%, over the target. The flow settings hold the
+side, and the floorplan check fails unless the starting utilization rounds to
+52% and a side one step smaller would exceed it.
 
 Macro row
 ~~~~~~~~~
@@ -503,12 +507,24 @@ inputs, the clock buffer that each macro has beside its pins, and one tap in
 every row. The halos take 2.16 um, and 4.14 um of rows (about 76 sites) hold
 those cells with room to spare, which makes 6.30 um.
 
+The rows of a channel are cut off from the band's rails by the macros, so an
+M5 VSS and VDD strap pair (0.312 um across) must cross every channel's rows.
+At the 5.4 um strap pitch a row of 4.14 um holds a whole pair only at some
+phases of the grid. For the narrow pin channels the M5 straps start 3.78 um
+from the core's edge, where every channel's rows hold a pair with at least
+0.18 um to spare. Rows of 5.84 um, as in the 8 um channels, hold a pair at any
+phase. With its spacing a pair takes about 0.48 um of M5 tracks.
+
 The dispatch channel holds C3's pins on its west side and carries the 66
-``disp_*`` signals from the notch edge to dispatch at the inner corner, about
-62 um south. Those nets enter on M4 and run south on M5, 66 tracks or 3.17 um,
-next to one M5 strap pair (0.31 um) and the port buffers. With C3's halo
-(1.08 um, which also holds its pin stubs) and 0.54 um of core margin at the
-notch edge, it needs about 5.1 um. Two splits of the 30.92 um fit:
+``disp_*`` signals from the notch edge to dispatch at the inner corner. The
+pins take 31.7 um of the edge from y = a/2 + 2 um up, so their nets run 14 to
+46 um south to the band's top at y = 62.64 um. They enter on M4 and run south
+on M5, 66 tracks or 3.17 um, next to one M5 strap pair (0.48 um with its
+spacing). The rows also hold the port buffers, C3's clock buffer near its
+clock pin at the top of the macro, and hold buffers on C3's inputs. With C3's
+halo (1.08 um, which also holds its pin stubs) and 0.54 um of core margin at
+the notch edge, the wires alone need about 5.3 um. Two splits of the 30.92 um
+fit:
 
 .. list-table::
    :header-rows: 1
@@ -581,8 +597,10 @@ Pins
 
 D0 stands against the west edge from y = 62.64 um up, so the west pins share
 the edge below it, where 61.56 um are free below D0's halo. At six M4 tracks
-per pin (the macros' own pin pitch), with a gap of 1.44 um between the three
-groups, they take 58.6 um, which makes the west edge the densest. The pins on M5 step over the M5 power
+per pin (the macros' own pin pitch), in three groups (the fabric with
+``hclk``, scan, and the core clock and reset with ``prim_*``) with 1.44 um
+between them, they take 58.6 um from y = 1 um, which makes the west edge the
+densest. The pins on M5 step over the M5 power
 straps. The pin placement script stops with an error when an edge runs out of
 room. The pin order is listed in the interface specification.
 
