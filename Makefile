@@ -240,9 +240,12 @@ xcheck:
 xcheck-final: $(BUILD)/15_final.odb.sha
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck NETLIST=$(BUILD)/15_final.v
 
-# Picture of the final layout for the README (runs/layout.png, committed with this generator)
-layout-picture: $(BUILD)/15_final.gds
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/15_final.gds --output runs/layout.png --width 800
+# Picture of the final layout for the README, from the final DEF: runs/layout_$(RUN).png, committed with
+# this generator and named after the layout run that it shows (make layout-picture RUN=r9)
+layout-picture: $(BUILD)/15_final.odb.sha scripts/layout_picture.py
+	$(if $(RUN),,$(error layout-picture needs RUN, the name of the layout run, such as RUN=r9))
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/15_final.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --run $(RUN) --output runs/layout_$(RUN).png --width 1600
 
 # Tests of the sign-off scripts, each on its bad input
 test-signoff-checks: test-scan-shift test-check-utilization test-check-clocks test-netlist-report
