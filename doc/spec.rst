@@ -557,6 +557,16 @@ layer, the congestion over every channel and the band south of the row, and
 placed WNS at SS), and the flow settings hold the chosen one. The floorplan
 stops with an error when C3's channel comes out under the width set.
 
+Layout run r9 took both through detailed routing. Both ended global routing
+without overflow. The narrow dispatch channel had less overflow in the first
+routes (4,792 tracks against 7,441), 1.1% of the die above what detailed
+routing fills with ease against 2.1%, 2% less wire, and 39 ps of setup slack
+at global route against 22. Its hottest spot is the dispatch channel's mouth
+at the notch corner, where 4% of the channel's gcells are above 90%. The
+narrow pin channels were hottest along the D0 and D1 channel and over C2 and
+C3 on M6. The flow takes the narrow dispatch channel, with the M5 straps at
+their earlier offset of 0.30 um.
+
 The three reorder macros stand in the lower band under the notch's
 north-facing edge, next to the shaded-return pins. Setup sits near the
 primitive pins, the raster under the depth macros, dispatch at the inner

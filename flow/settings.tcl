@@ -29,7 +29,7 @@ set macro_row {
   color2 R0 0.0
   color3 MY 0.0
 }
-set dispatch_channel 12.0
+set dispatch_channel 6.92
 
 # Macros by master and instance path, in the order of the patterns, and by name within a pattern.
 # The metadata macro comes first, nearest the dispatch corner.
