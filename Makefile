@@ -260,6 +260,32 @@ FORCE:
 print-%:
 	@echo $($*)
 
+# Congestion map of the global route from the router's guides: a heat map of the worst layer and of each
+# layer, and a table of the macro channels, the bands and the area over the macros. Its test case is the
+# start of a guide file, cut off at the end of a line inside a net.
+CONGESTION_GUIDES := $(REPORTS_DIR)/12_guides.txt
+CONGESTION_DEF := $(BUILD)/12_global_route.def
+CONGESTION_MAP = $(PYTHON_EXE) scripts/congestion_map.py --def $(CONGESTION_DEF) --tech-lef $(TECH_LEF) --lef $(ADDITIONAL_LEFS)
+
+$(CONGESTION_GUIDES): $(BUILD)/12_global_route.odb.sha $(call hash,scripts/write_guides.tcl)
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	GUIDES_DB=$(BUILD)/12_global_route.odb GUIDES_FILE=$@ GUIDES_DEF=$(CONGESTION_DEF) $(PNR_RUN) scripts/write_guides.tcl \
+	  > $(LOG_DIR)/write_guides.log 2>&1 || { tail -20 $(LOG_DIR)/write_guides.log; exit 1; }
+
+congestion-map: $(CONGESTION_GUIDES)
+	$(CONGESTION_MAP) --guides $< --png $(REPORTS_DIR)/12_congestion_map.png --table $(REPORTS_DIR)/12_congestion_map.txt
+
+test-congestion-map: $(CONGESTION_GUIDES)
+	@$(CONGESTION_MAP) --guides tests/cases/truncated_guides.txt --png $(BUILD)/truncated_guides.png \
+	  --table $(BUILD)/truncated_guides.txt > $(LOG_DIR)/congestion_map_test.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^congestion_map: tests/cases/truncated_guides.txt: ends inside the guides of net' \
+	  $(LOG_DIR)/congestion_map_test.log; then \
+	  echo "congestion map on tests/cases/truncated_guides.txt: fails on the cut-off net, as it should"; \
+	else echo "congestion map on tests/cases/truncated_guides.txt: exit $$status, without the cut-off failure"; \
+	  cat $(LOG_DIR)/congestion_map_test.log; exit 1; fi
+
+.PHONY: congestion-map test-congestion-map
+
 # Hand-off views: the final GDS, DEF, netlist and SPEF, the LEF abstract, a timing model for each
 # corner (one session a corner) and the constraints as read
 VIEW_LIBS_slow = $(SLOW_CORNER_LIB_FILES)
