@@ -180,7 +180,8 @@ def edge_capacity(rects, pitch, horizontal, shape, gcell):
 def edge_demand(boxes, horizontal, shape, gcell):
     """Guide segments crossing each gcell edge, laid out as in edge_capacity."""
     x1, y1 = boxes[:, 0] // gcell + horizontal, boxes[:, 1] // gcell + (not horizontal)
-    x2, y2 = -(-boxes[:, 2] // gcell), -(-boxes[:, 3] // gcell)
+    # The router folds a die's last part gcell into the gcell before it, and so does this count.
+    x2, y2 = np.minimum(-(-boxes[:, 2] // gcell), shape[1]), np.minimum(-(-boxes[:, 3] // gcell), shape[0])
     keep = (x2 > x1) & (y2 > y1)
     total = np.zeros((shape[0] + 2, shape[1] + 2))
     for row, column, sign in ((y1, x1, 1), (y1, x2, -1), (y2, x1, -1), (y2, x2, 1)):
@@ -334,6 +335,13 @@ def main():
     centre_y = origin[1] + (np.arange(shape[0])[:, None] + 0.5) * gcell
     die_mask = inside(die, centre_x, centre_y)
 
+    # A gcell cut by the die's edge still carries wires, so an edge counts its tracks where any corner of
+    # either gcell lies inside the die. The tracks outside are then counted too, so such a gcell reads low.
+    touches = np.zeros(shape, dtype=bool)
+    for dx in (-0.5, 0.5):
+        for dy in (-0.5, 0.5):
+            touches |= inside(die, centre_x + dx * (gcell - 2), centre_y + dy * (gcell - 2))
+
     # Macro obstructions as drawn. Straps and blockages are widened by a pitch, which stands in for a
     # wire's half width and its spacing to wide metal.
     pitches = {layer: round(layers[layer]["pitch"] * units) for layer in LAYERS}
@@ -345,7 +353,7 @@ def main():
 
     # Usage of a gcell on a layer: the worse of its two edges across the layer
     usage, totals = [], []
-    padded = np.pad(die_mask, 1)
+    padded = np.pad(touches, 1)
     for layer in LAYERS:
         horizontal = layers[layer]["horizontal"]
         low, high = (np.s_[:, :-1], np.s_[:, 1:]) if horizontal else (np.s_[:-1], np.s_[1:])
