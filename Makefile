@@ -286,6 +286,34 @@ test-congestion-map: $(CONGESTION_GUIDES)
 
 .PHONY: congestion-map test-congestion-map
 
+# Timing excerpt for a run record: the five worst setup and hold paths of the sign-off run in
+# SIGNOFF_OUT, and the worst setup path of each of the specification's timing risks, timed on that
+# run's own parasitics. The risk session's log stays with the run it was timed on.
+TIMING_RISKS_LOG = $(SIGNOFF_OUT)/timing_risks.log
+
+timing-excerpt:
+	@test -f $(SIGNOFF_OUT)/report.json || { echo "timing-excerpt: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
+	@RISK_SIGNOFF=$(SIGNOFF_OUT) RISK_NETLIST=$(BUILD)/15_final.v RISK_LIBS="$(SLOW_CORNER_LIB_FILES)" \
+	  RISK_SDC=$(FUNC_SDC) $(PNR_RUN) scripts/timing_risks.tcl > $(TIMING_RISKS_LOG) 2>&1 \
+	  || { grep -E '^risk ERROR|^Error' $(TIMING_RISKS_LOG) || tail -20 $(TIMING_RISKS_LOG); exit 1; }
+	@python3 scripts/timing_excerpt.py $(SIGNOFF_OUT) --risks $(TIMING_RISKS_LOG)
+
+# The excerpt on a sign-off folder whose setup report ends inside a path, and the risk session on the
+# same folder, which holds no parasitics: both must fail.
+TIMING_EXCERPT_CASE := tests/cases/timing_excerpt_truncated
+
+test-timing-excerpt:
+	@out=$$(python3 scripts/timing_excerpt.py $(TIMING_EXCERPT_CASE) 2>&1); status=$$?; \
+	if [ $$status -eq 1 ] && echo "$$out" | grep -q 'setup.rpt: path to .*cut short'; then \
+	  echo "timing excerpt on $(TIMING_EXCERPT_CASE): fails on the cut-off setup report, as it should"; \
+	else echo "timing excerpt on $(TIMING_EXCERPT_CASE): exit $$status, without the cut-off failure"; echo "$$out"; exit 1; fi
+	@out=$$(RISK_SIGNOFF=$(TIMING_EXCERPT_CASE) $(PNR_RUN) scripts/timing_risks.tcl 2>&1); status=$$?; \
+	if [ $$status -eq 1 ] && echo "$$out" | grep -q '^risk ERROR: no SS parasitics'; then \
+	  echo "timing risks on $(TIMING_EXCERPT_CASE): fails on the missing parasitics, as it should"; \
+	else echo "timing risks on $(TIMING_EXCERPT_CASE): exit $$status, without the parasitics failure"; echo "$$out"; exit 1; fi
+
+.PHONY: timing-excerpt test-timing-excerpt
+
 # Hand-off views: the final GDS, DEF, netlist and SPEF, the LEF abstract, a timing model for each
 # corner (one session a corner) and the constraints as read
 VIEW_LIBS_slow = $(SLOW_CORNER_LIB_FILES)
