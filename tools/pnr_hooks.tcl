@@ -5,3 +5,10 @@
 proc clock_tree_limits {skew slew} {
   return [list -max_skew $skew -max_sink_slew $slew]
 }
+
+# Timing models take each input of a gate on its own, as the sign-off timer does. With inputs that
+# switch together, the early clock-to-output of ahb_hrdata came out 15.7 ps shorter than flat timing.
+proc timing_model_setup {} {
+  set_joint_inputs 0
+  return {}
+}
