@@ -314,20 +314,33 @@ test-timing-excerpt:
 
 .PHONY: timing-excerpt test-timing-excerpt
 
-# Hand-off views: the final GDS, DEF, netlist and SPEF, the LEF abstract, a timing model for each
-# corner (one session a corner) and the constraints as read
+# Hand-off views: the final GDS, DEF, netlist and SPEF, the LEF abstract cut to the L, a timing model for
+# each corner (one session a corner) and the constraints of both modes, each one standalone file
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 VIEW_LIBS_slow = $(SLOW_CORNER_LIB_FILES)
 VIEW_LIBS_typical = $(TYPICAL_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_CORNER_LIB_FILES)
+VIEWS := $(BUILD)/views
+VIEW_INPUTS := flow/views.tcl $(PNR_HOOKS) scripts/views_lef.py scripts/views_geometry.py $(SDC_FILES)
 
-$(BUILD)/views.stamp: $(BUILD)/15_final.odb.sha $(call hash,flow/views.tcl $(SDC_FILES))
-	@mkdir -p $(BUILD)/views $(LOG_DIR)
-	$(foreach corner,slow typical fast,VIEW_CORNER=$(corner) VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))" \
-	  $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_$(corner).log 2>&1 || { tail -20 $(LOG_DIR)/views_$(corner).log; exit 1; };)
-	cp $(BUILD)/15_final.gds $(BUILD)/views/$(TOP).gds
-	cp $(BUILD)/15_final.def $(BUILD)/views/$(TOP).def
-	cp $(BUILD)/15_final.v $(BUILD)/views/$(TOP).v
-	cp $(BUILD)/15_final.spef $(BUILD)/views/$(TOP).spef
+define view_step
+echo "views: $(1) $(3)"; VIEW_STEP=$(1) $(2) $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_$(3).log 2>&1 \
+  || { tail -20 $(LOG_DIR)/views_$(3).log; exit 1; }
+endef
+
+$(BUILD)/views.stamp: $(BUILD)/15_final.odb.sha $(BUILD)/15_final.gds $(call hash,$(VIEW_INPUTS))
+	@rm -rf $(VIEWS) $(BUILD)/views_work && mkdir -p $(VIEWS) $(BUILD)/views_work $(LOG_DIR)
+	@$(foreach mode,$(VIEW_MODES),$(call view_step,constraints,VIEW_MODE=$(mode),$(mode));)
+	@$(foreach corner,$(VIEW_CORNERS),$(call view_step,model,VIEW_CORNER=$(corner) VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))",$(corner));)
+	@$(call view_step,abstract,,abstract)
+	python3 scripts/views_lef.py $(BUILD)/views_work/$(TOP)_box.lef --def $(BUILD)/15_final.def -o $(VIEWS)/$(TOP).lef
+	cp $(BUILD)/15_final.gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/15_final.def $(VIEWS)/$(TOP).def
+	cp $(BUILD)/15_final.v $(VIEWS)/$(TOP).v
+	cp $(BUILD)/15_final.spef $(VIEWS)/$(TOP).spef
+	@if grep -n -E '/opt/|(^|[;[:space:]])source[[:space:]]' $(VIEWS)/*.sdc; then \
+	  echo "views: the constraints above still read files of this installation"; exit 1; fi
 	@touch $@
 
 views: $(BUILD)/views.stamp
