@@ -343,5 +343,19 @@ $(BUILD)/views.stamp: $(BUILD)/15_final.odb.sha $(BUILD)/15_final.gds $(call has
 	  echo "views: the constraints above still read files of this installation"; exit 1; fi
 	@touch $@
 
-views: $(BUILD)/views.stamp
-.PHONY: views
+# The views read back: the abstract against the pin tables of the documents, the constraints, and each
+# timing model against flat timing of the netlist and SPEF at its corner. The tolerance is the
+# integration notes'.
+CHECK_VIEWS_ARGS = --views $(VIEWS) --top $(TOP) --tech-lef $(TECH_LEF) --jobs $(NUM_CORES) \
+  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) "$(VIEW_LIBS_$(corner))")
+
+check-views: $(BUILD)/views.stamp
+	@python3 scripts/check_views.py $(CHECK_VIEWS_ARGS) --work $(BUILD)/check_views > $(LOG_DIR)/check_views.log 2>&1; \
+	  status=$$?; grep -E '^(check|note) ' $(LOG_DIR)/check_views.log; exit $$status
+
+# The check run on views with one fault each, from tests/cases/views_*; each must fail for its own reason.
+test-check-views: $(BUILD)/views.stamp
+	@python3 scripts/test_check_views.py --work $(BUILD)/check_views_test -- $(CHECK_VIEWS_ARGS)
+
+views: check-views
+.PHONY: views check-views test-check-views

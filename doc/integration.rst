@@ -95,3 +95,57 @@ chains are stitched in layout, and chain 15 is the ``hclk`` chain.
 views`` adds the LEF abstract, the SS, TT and FF Liberty models (each written
 in a session of its own, with only that corner loaded), the SPEF and the
 written SDC.
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+The check times a sample of ports in OpenSTA twice at each corner: on the
+netlist with its SPEF, and on a wrapper that holds the model as its only cell.
+Both read the functional constraints with zero port delays on each port's own
+clock and propagated clocks, first with ideal inputs and then with every input,
+the clocks included, driven by the interface specification's driver. The
+sample is every single-bit port and the first, middle and last bit of every
+bus, 61 ports on six interfaces besides the clocks and ``rst_n``. Of these, 53
+have paths. The others are ``scan_en`` and outputs that are constant. For inputs it compares the setup and hold
+slack, and for outputs the slack of the late and the early clock-to-output
+arc, each for a rising and a falling edge.
+
+The models must agree with the netlist within a tolerance of 5 ps on every
+compared value. A model's error comes from reading its tables between their
+index points, so it stays small next to the margins that the top relies on.
+5 ps is below the 8 ps hold uncertainty that the constraints keep on both
+clocks, so a hold check that just passes on the model still keeps at least
+3 ps of that uncertainty on the netlist. It is half a percent of the core
+period, far inside the 30 ps setup uncertainty. It leaves room above the
+2.1 ps measured here for the final layout, whose tree and wires differ.
+
+.. list-table:: Largest difference, model against netlist, on the reference build (ps, positive where the model gives more slack)
+   :header-rows: 1
+
+   * - Corner
+     - Values
+     - Setup
+     - Hold
+     - Clock to output, late
+     - Clock to output, early
+   * - SS
+     - 424
+     - +1.14
+     - -1.38
+     - -2.13
+     - +1.15
+   * - TT
+     - 424
+     - +1.08
+     - -1.35
+     - -2.00
+     - +0.93
+   * - FF
+     - 424
+     - +1.11
+     - -1.46
+     - -1.98
+     - +0.97
+
+The largest differences are on the ``hclk`` ports with driven inputs, where
+the driver's slew on ``hclk`` is read between the model's index points.
