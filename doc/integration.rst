@@ -9,8 +9,87 @@ primitive input and AHB on the west edge, and the resolve channel on the
 south edge. The ports, registers and pin order are specified in the interface
 specification.
 
+Placing the block
+-----------------
+
+The abstract's size is the bounding box of the L, 2a x a with its origin at
+the southwest corner, and its footprint is an ``OVERLAP`` obstruction over the
+L alone. The block is placed unrotated (R0). The abstract gives no symmetry,
+and a rotated or mirrored block would turn the notch away from the texture
+unit and put every edge's pins on the wrong side.
+
+The kit's technology LEF has the ``OVERLAP`` layer commented out. The top must
+read a run-time copy in which the layer is defined (``LAYER OVERLAP``, ``TYPE
+OVERLAP``). Without it, OpenROAD drops the footprint with a warning
+(``ODB-0176``), and the top is left with the bounding box alone.
+
+The notch
+~~~~~~~~~
+
+The abstract obstructs nothing in the notch, on any layer, so the texture unit
+and the top's rows, wires and grid may fill it. Two of the block's edges face
+the notch and carry pins: ``disp_*`` on the east-facing edge (x = a) on M4, and
+``shd_*`` on the north-facing edge (y = a/2) on M5. The texture unit must stand
+back from those edges far enough that the top's wires can reach every pin
+there on the pin's own layer.
+
+Pins
+~~~~
+
+Every signal pin lies on one edge of the L, on the layer and at the pitch that
+the specification gives for that edge (Floorplan, Pins), in the order of the
+interface specification (Pin order), buses from bit 0 up. The west edge
+carries the clocks, the resets, ``prim_*``, ``ahb_*`` and ``scan_*``, and the
+south edge east of x = a carries ``axi_*``.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. They run north
+and south over the L, 1.6 um wide, in pairs whose straps stand 1.6 um apart,
+one pair every 21.6 um. The straps over the east half end below the notch.
+The abstract obstructs every metal layer from M1 to M9 over the L and leaves
+V9 and the Pad layer free, so the top's grid joins the block from above, with
+V9 vias from its own straps or bumps down onto the M9 pins (in OpenROAD, a
+macro grid over the instance with ``add_pdn_connect`` between Pad and M9). M9 is thin, so every
+strap pair should be fed, and fed along its length rather than at one end.
+
+IR drop
+~~~~~~~
+
+The limit on static IR drop is shared between the levels because their drops
+add. The block takes its whole 3% per rail (21 mV at the typical 0.70 V) from
+its M9 supply pins inward. The chip top must budget its own drop from its
+supply to those pins on top of that. Layout run r8 measured 2.36% inside the
+block at 73.7 mW, with an ideal supply on every M9 strap. A top that feeds
+the straps at fewer points leaves the block more drop than that.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, asynchronous to each other.
+``clk`` must be faster than ``hclk``, as it is at 1.0 ns against 2.5 ns. A
+fabric reset can cut a state request short, and the core must have answered
+or missed that request before the fabric side raises the next one. The fabric
+side waits a few ``hclk`` cycles after its reset, which covers the core's
+answer only while ``clk`` is the faster clock. In the shift mode both clocks run
+at 100 MHz with ``scan_en`` at 1. No port is on a divided clock.
+
+Each clock enters on its own pin and drives its own tree inside the block.
+The top delivers ``clk`` and ``hclk`` to those pins and balances its own tree
+against the block's insertion delay, which the timing models give (see below).
+
 Resets
 ------
+
+``rst_n`` is the core reset. It is asserted asynchronously, and the block
+releases it on ``clk`` through its own two-flop synchronizer, so the top needs
+no synchronizer of its own. Its wire is bounded by a maximum delay of one core
+period and has no hold check. ``ahb_hresetn`` is the fabric reset. It is
+synchronous to ``hclk``, so the top releases it on an ``hclk`` edge, as AHB-Lite
+requires, and it has the 1.25 ns budget of the other AHB inputs. The two
+resets are independent and may come alone, together, or be released in either
+order. The interface specification gives the outcome of each at the ports.
 
 The shader cluster, the L2 port and the binning unit's output are reset with
 the core domain (``rst_n``), and integration must keep it so. A core reset
@@ -30,19 +109,6 @@ waits for it. Nothing needs to be written again. A fabric reset alone returns
 the registers to their reset values without touching the core, which goes on
 with the last set it received. The next register write sends the whole set, so
 software writes every register again after a fabric reset.
-
-Depth plane and discard
------------------------
-
-The plane values in a triangle record are in units of half a depth code. The
-depth code is ``clamp(round(2 x plane))``, exactly as the interface
-specification gives it in integer form, so a flat triangle at unorm depth d
-(0 to 1) has ``z0 = round(d x 16777215 x 128)``, and depth 1.0 is
-``z0 = 0x7FFFFF80``. The slopes use the same units per pixel.
-
-Depth is tested and written before shading. A shader that can discard must
-therefore run with depth writes off (``DEPTH_CTRL`` bit 3 at 0). Otherwise a
-discarded quad still hides what is drawn behind it.
 
 Shader cluster and L2
 ---------------------
@@ -71,30 +137,145 @@ after the set has crossed, which takes a few tens of nanoseconds. Software
 writes a bin's state before the binning unit sends that bin's start, with the
 crossing time in between. ``STATUS`` does not show the crossing's progress.
 
-IR drop
--------
+Depth plane and discard
+-----------------------
 
-The limit on static IR drop is shared between the levels because their drops
-add. The block takes its whole 3% per rail (21 mV at the typical 0.70 V) from
-its M9 supply pins inward. The chip top must budget its own drop from its
-supply to those pins on top of that.
+The plane values in a triangle record are in units of half a depth code. The
+depth code is ``clamp(round(2 x plane))``, exactly as the interface
+specification gives it in integer form, so a flat triangle at unorm depth d
+(0 to 1) has ``z0 = round(d x 16777215 x 128)``, and depth 1.0 is
+``z0 = 0x7FFFFF80``. The slopes use the same units per pixel.
 
-Clocks and hand-off views
--------------------------
+Depth is tested and written before shading. A shader that can discard must
+therefore run with depth writes off (``DEPTH_CTRL`` bit 3 at 0). Otherwise a
+discarded quad still hides what is drawn behind it.
 
-``clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, asynchronous to each other.
-``clk`` must be faster than ``hclk``, as it is at 1.0 ns against 2.5 ns. A
-fabric reset can cut a state request short, and the core must have answered
-or missed that request before the fabric side raises the next one. The fabric
-side waits a few ``hclk`` cycles after its reset, which covers the core's
-answer only while ``clk`` is the faster clock. In the shift mode both clocks run
-at 100 MHz with ``scan_en`` at 1. No port is on a divided clock. The 16 scan
-chains are stitched in layout, and chain 15 is the ``hclk`` chain.
+Scan
+----
 
-``make gds`` builds the GDS, the final DEF and the final netlist, and ``make
-views`` adds the LEF abstract, the SS, TT and FF Liberty models (each written
-in a session of its own, with only that corner loaded), the SPEF and the
-written SDC.
+The block is full scan, with every clock gate opened by ``scan_en``. Its 16
+chains are stitched in layout, so their lengths follow the layout. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are on ``clk`` and
+chain 15 on ``hclk``, and no chain mixes clocks. The two flops of the reset
+synchronizer are left out. In the shift mode both clocks run at 100 MHz and
+``scan_en`` is held at 1. An inverting chain shifts out the complement of what
+went in.
+
+.. list-table:: Scan chains of the reference build (commit 5b0bcf7)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverting
+   * - 0 to 13
+     - ``clk``
+     - 718
+     - no
+   * - 14
+     - ``clk``
+     - 717
+     - yes
+   * - 15
+     - ``hclk``
+     - 197
+     - yes
+
+The lengths and polarity come from the scan shift check on that build's
+netlist and will change with the final layout.
+
+Hand-off views
+--------------
+
+``make gds`` builds the layout, and ``make views`` writes the views into
+``build/limmat_rop/views/`` and checks them. ``make check-views`` runs the
+check alone, and ``make test-check-views`` shows it fail on one broken view
+of each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``limmat_rop.gds``
+     - the layout, with the SRAM macros as empty cells
+   * - ``limmat_rop.lef``
+     - the abstract: footprint, pins and obstructions over the L
+   * - ``limmat_rop.def``
+     - the final DEF
+   * - ``limmat_rop.v``
+     - the netlist, without taps, decaps and fillers
+   * - ``limmat_rop.spef``
+     - parasitics of the routed wires, one extraction for every corner
+   * - ``limmat_rop_slow.lib``, ``limmat_rop_typical.lib``, ``limmat_rop_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``limmat_rop_func.sdc``, ``limmat_rop_shift.sdc``
+     - the constraints of the functional and the shift mode
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's file is the project's constraints for that mode with the shared
+part inlined. It reads no other file. The port budgets count from the mean
+clock arrival of the block's registers, so each file names the register clock
+pin nearest that mean for each clock and sets the port delays against it
+(``-reference_pin``). The files set no input driver, so the top's own drivers
+apply, and they keep the 5 fF output load of the interface specification.
+They serve to time the block alone on its netlist and SPEF, and to give the
+top the clocks, the case analysis of ``scan_en`` and the bound on ``rst_n``.
+The reference pins exist only in the netlist.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is one Liberty cell written from the routed netlist with its SPEF,
+in a session that loads only its own corner. It holds the setup and hold
+check of every input against its clock, the early and late clock-to-output
+arc of every output, the insertion delay of each clock tree
+(``min_clock_tree_path`` and ``max_clock_tree_path``), and the pin loads and
+limits. The models were written with propagated clocks, so every arc includes
+the insertion delay, and without input drivers, so that the top's drivers and
+loads set the slews. They are written in the functional mode, with ``scan_en``
+held at 0.
+
+At the top, read the corner's model as a library and time the block as one
+cell, with the top's own constraints. Do not apply the block's port budgets,
+which the model's arcs replace. The setup and hold checks of the model carry
+the block's own derates (5% on cells and wires, 10% on the SRAMs), while the
+clock-to-output arcs and the clock tree paths are nominal and take the top's
+derate. With a 5% derate at the top, as in the block, the model agrees with
+flat timing (below). The top's clock tree builder should count the model's
+insertion delay at ``clk`` and ``hclk`` as the delay of a sink. OpenROAD's
+does so unless it is given ``-no_insertion_delay``.
+
+.. list-table:: Insertion delay of the reference build's models, rising edge, ideal input slew (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` earliest
+     - ``clk`` latest
+     - ``hclk`` earliest
+     - ``hclk`` latest
+   * - SS
+     - 235
+     - 294
+     - 143
+     - 154
+   * - TT
+     - 181
+     - 221
+     - 107
+     - 115
+   * - FF
+     - 151
+     - 180
+     - 86
+     - 94
+
+The models take each input of a gate on its own, as the sign-off timer does.
+The layout tool's default, which takes inputs that carry one signal as
+switching together, made the early clock-to-output of ``ahb_hrdata`` 15.7 ps
+shorter than flat timing.
 
 Model accuracy
 ~~~~~~~~~~~~~~
@@ -106,9 +287,10 @@ clock and propagated clocks, first with ideal inputs and then with every input,
 the clocks included, driven by the interface specification's driver. The
 sample is every single-bit port and the first, middle and last bit of every
 bus, 61 ports on six interfaces besides the clocks and ``rst_n``. Of these, 53
-have paths. The others are ``scan_en`` and outputs that are constant. For inputs it compares the setup and hold
-slack, and for outputs the slack of the late and the early clock-to-output
-arc, each for a rising and a falling edge.
+have paths. The others are ``scan_en``, ``ahb_htrans[0]``, which drives
+nothing, and outputs that are constant. For inputs the check compares the
+setup and hold slack, and for outputs the slack of the late and the early
+clock-to-output arc, each for a rising and a falling edge.
 
 The models must agree with the netlist within a tolerance of 5 ps on every
 compared value. A model's error comes from reading its tables between their
@@ -149,3 +331,36 @@ period, far inside the 30 ps setup uncertainty. It leaves room above the
 
 The largest differences are on the ``hclk`` ports with driven inputs, where
 the driver's slew on ``hclk`` is read between the model's index points.
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+The figures above were measured on the reference build of commit 5b0bcf7, at
+the earlier outline side of 153.90 um, with its views written and checked by
+``make views`` as these notes describe it. The final layout at 148.50 um will
+replace them, and these figures and the scan chain table will be refreshed
+then.
+
+The SRAM macros have a typical view only, which stands in at every corner
+with twice the derate of the cells, so paths through a macro are estimates at
+SS and FF, in the models as in the block's own timing. The macros also have
+no layout, so the GDS holds them as empty cells and the top's GDS merge must
+allow that until real macros replace them.
+
+One extraction, with the platform's single set of rules, serves every corner.
+
+``rst_n`` carries a check against ``clk`` at the clear pins of the reset
+synchronizer in the models, with the clock's insertion delay counted, while the constraints bound its wire
+by a maximum delay that ignores the insertion delay. The two differ by that
+delay (239 ps at SS), so the check leaves ``rst_n`` out. ``scan_en`` is held
+by case analysis in both modes and has no arcs in the models. In the shift
+mode the top uses the functional models, whose ``scan_in`` and ``scan_out``
+arcs are there beside the functional ones, which can only make shift timing
+pessimistic.
+
+The model writer leaves out path exceptions that name an end point, which
+here are the clock crossings. They lie between the block's own registers, and
+the compared arcs agree with flat timing, which keeps them.
+
+The check compares the sampled bits only. The other bits of each bus are
+covered by the abstract's checks but not timed against the netlist one by one.
