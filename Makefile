@@ -130,7 +130,8 @@ bench:
 # on to the GDS and the tests of the own checks, each run even when one before it failed, with a count
 # at the end
 CI_STEPS := tool-versions bench xcheck test-xcheck place equiv early check-floorplan test-check-floorplan test-flow-checks \
-  test-netlist-report gds test-scan-shift test-check-utilization test-check-clocks asserts test-asserts
+  test-netlist-report gds test-scan-shift test-check-utilization test-check-clocks asserts test-asserts \
+  test-congestion-map test-timing-excerpt
 
 flow-ci: place equiv early check-floorplan test-check-floorplan test-flow-checks test-netlist-report
 
@@ -248,7 +249,7 @@ layout-picture: $(BUILD)/15_final.odb.sha scripts/layout_picture.py
 	  --run $(RUN) --output runs/layout_$(RUN).png --width 1600
 
 # Tests of the sign-off scripts, each on its bad input
-test-signoff-checks: test-scan-shift test-check-utilization test-check-clocks test-netlist-report
+test-signoff-checks: test-scan-shift test-check-utilization test-check-clocks test-netlist-report test-check-views
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -20,8 +20,8 @@ then ran the full sign-off in 68 minutes, followed by the project's own checks o
     figures: setup_slack_ns=0.038971 hold_slack_ns=0.008965 port_skew_ns=0.0262 clock_skew_ns=0.0374
              cell_area_um2=8254.6 power_mw=73.707 fill_efficiency_pct=96.1
 
-The figures went to ``runs/signoff.csv``. ``runs/layout.png`` is this run's GDS, drawn by
-``make layout-picture`` (``scripts/layout_picture.py``) with M3 to M7 shown.
+The figures went to ``runs/signoff.csv``. The picture of this run's GDS, drawn with M3 to M7
+shown by the layout picture script of the time, was later replaced by that of run r8.
 
 Not checked or weak:
 

@@ -17,8 +17,8 @@ own checks on the same layout::
                           xcheck-final, and the sign-off run itself)
 
 The bench, gate-level and mutant checks ran all eleven runs, ``ready_after_valid`` and
-``bin_order`` among them. The figures went to ``runs/signoff.csv``, and ``runs/layout.png`` is this
-run's GDS.
+``bin_order`` among them. The figures went to ``runs/signoff.csv``, and ``runs/layout_r8.png`` is
+this run's GDS, with M3 to M7 shown by the layout picture script of the time.
 
 Not checked or weak:
 

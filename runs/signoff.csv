@@ -3,17 +3,17 @@ limmat_rop,bench_bin_quads_per_kcycle,961
 limmat_rop,bench_blend_lanes,4
 limmat_rop,bench_cycles,26670
 limmat_rop,bench_run_quads_per_kcycle,874
-limmat_rop,cell_area_um2,8260.46
-limmat_rop,core_area_um2,46873
-limmat_rop,die_area_um2,47370.4
+limmat_rop,cell_area_um2,8283.52
+limmat_rop,core_area_um2,43624.5
+limmat_rop,die_area_um2,44104.5
 limmat_rop,excepted_endpoints,384
 limmat_rop,exceptions,8
 limmat_rop,fill_efficiency_pct,96.1
-limmat_rop,hold_slack_ns,0.00905
+limmat_rop,hold_slack_ns,0.011414
 limmat_rop,max_delays_ns,1
 limmat_rop,period_ns,1
-limmat_rop,power_mw,73.6823
-limmat_rop,setup_slack_ns,0.035424
+limmat_rop,power_mw,73.7259
+limmat_rop,setup_slack_ns,0.055137
 limmat_rop,synth_cells,43331
 limmat_rop,timed_endpoints,47218
-limmat_rop,wire_length_um,411586
+limmat_rop,wire_length_um,412927
