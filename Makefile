@@ -171,6 +171,28 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Release: the full sign-off and the own checks, then the sign-off command's release bars on the same
+# layout, then the hand-off views with their check and its test, each step run even when one before it
+# failed, with a count at the end
+RELEASE_OUT ?= build/signoff_release
+RELEASE_STEPS := signoff signoff-release views test-check-views
+
+release:
+	@passed=0; failed=0; failures=""; \
+	for step in $(RELEASE_STEPS); do \
+	  echo "== release $$step"; start=$$(date +%s); \
+	  if [ $$step = signoff ]; then pin=""; else pin="$(PINNED_LAYOUT)"; fi; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$pin $$step; then passed=$$((passed + 1)); result=pass; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAIL; fi; \
+	  echo "== release $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "release: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-release: $(BUILD)/15_final.gds $(BUILD)/synth.v.sha
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(NUM_CORES) --release --out $(RELEASE_OUT)
+
 signoff-run: $(BUILD)/15_final.gds $(BUILD)/synth.v.sha
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
@@ -255,7 +277,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: FORCE synth floorplan place gds signoff signoff-run scan-shift test-scan-shift check-final-floorplan test-check-utilization check-clocks test-check-clocks final-cells xcheck xcheck-final layout-picture test-signoff-checks early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model flow-ci ci clean-flow
+.PHONY: FORCE synth floorplan place gds signoff signoff-run release signoff-release scan-shift test-scan-shift check-final-floorplan test-check-utilization check-clocks test-check-clocks final-cells xcheck xcheck-final layout-picture test-signoff-checks early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model flow-ci ci clean-flow
 .DELETE_ON_ERROR:
 
 print-%:
