@@ -60,7 +60,7 @@ IR drop
 The limit on static IR drop is shared between the levels because their drops
 add. The block takes its whole 3% per rail (21 mV at the typical 0.70 V) from
 its M9 supply pins inward. The chip top must budget its own drop from its
-supply to those pins on top of that. Layout run r8 measured 2.36% inside the
+supply to those pins on top of that. Layout run r9 measured 2.27% inside the
 block at 73.7 mW, with an ideal supply on every M9 strap. A top that feeds
 the straps at fewer points leaves the block more drop than that.
 
@@ -161,7 +161,7 @@ synchronizer are left out. In the shift mode both clocks run at 100 MHz and
 ``scan_en`` is held at 1. An inverting chain shifts out the complement of what
 went in.
 
-.. list-table:: Scan chains of the reference build (commit 5b0bcf7)
+.. list-table:: Scan chains of layout run r9
    :header-rows: 1
 
    * - Chains
@@ -181,8 +181,8 @@ went in.
      - 197
      - yes
 
-The lengths and polarity come from the scan shift check on that build's
-netlist and will change with the final layout.
+The lengths and polarity come from the scan shift check on the final netlist
+of layout run r9, and change whenever the layout is built again.
 
 Hand-off views
 --------------
@@ -248,7 +248,7 @@ flat timing (below). The top's clock tree builder should count the model's
 insertion delay at ``clk`` and ``hclk`` as the delay of a sink. OpenROAD's
 does so unless it is given ``-no_insertion_delay``.
 
-.. list-table:: Insertion delay of the reference build's models, rising edge, ideal input slew (ps)
+.. list-table:: Insertion delay of the models of layout run r9, rising edge, ideal input slew (ps)
    :header-rows: 1
 
    * - Corner
@@ -257,20 +257,20 @@ does so unless it is given ``-no_insertion_delay``.
      - ``hclk`` earliest
      - ``hclk`` latest
    * - SS
-     - 235
-     - 294
-     - 143
-     - 154
+     - 217
+     - 287
+     - 133
+     - 146
    * - TT
-     - 181
-     - 221
-     - 107
-     - 115
+     - 167
+     - 211
+     - 100
+     - 110
    * - FF
-     - 151
-     - 180
-     - 86
-     - 94
+     - 136
+     - 168
+     - 81
+     - 89
 
 The models take each input of a gate on its own, as the sign-off timer does.
 The layout tool's default, which takes inputs that carry one signal as
@@ -298,10 +298,10 @@ index points, so it stays small next to the margins that the top relies on.
 5 ps is below the 8 ps hold uncertainty that the constraints keep on both
 clocks, so a hold check that just passes on the model still keeps at least
 3 ps of that uncertainty on the netlist. It is half a percent of the core
-period, far inside the 30 ps setup uncertainty. It leaves room above the
-2.1 ps measured here for the final layout, whose tree and wires differ.
+period, far inside the 30 ps setup uncertainty. The largest difference
+measured on layout run r9 is 2.2 ps.
 
-.. list-table:: Largest difference, model against netlist, on the reference build (ps, positive where the model gives more slack)
+.. list-table:: Largest difference, model against netlist, layout run r9 (ps, positive where the model gives more slack)
    :header-rows: 1
 
    * - Corner
@@ -312,22 +312,22 @@ period, far inside the 30 ps setup uncertainty. It leaves room above the
      - Clock to output, early
    * - SS
      - 424
-     - +1.14
-     - -1.38
-     - -2.13
-     - +1.15
+     - +1.23
+     - -1.52
+     - -2.20
+     - +1.25
    * - TT
      - 424
-     - +1.08
-     - -1.35
-     - -2.00
-     - +0.93
+     - +1.19
+     - -1.47
+     - -2.14
+     - +1.22
    * - FF
      - 424
-     - +1.11
-     - -1.46
-     - -1.98
-     - +0.97
+     - +1.28
+     - -1.64
+     - -2.08
+     - +1.27
 
 The largest differences are on the ``hclk`` ports with driven inputs, where
 the driver's slew on ``hclk`` is read between the model's index points.
@@ -335,11 +335,9 @@ the driver's slew on ``hclk`` is read between the model's index points.
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
-The figures above were measured on the reference build of commit 5b0bcf7, at
-the earlier outline side of 153.90 um, with its views written and checked by
-``make views`` as these notes describe it. The final layout at 148.50 um will
-replace them, and these figures and the scan chain table will be refreshed
-then.
+The figures above come from the views of layout run r9 (the sources of
+commit 21123fd, side 148.50 um), written and checked by ``make views`` as
+these notes describe it.
 
 The SRAM macros have a typical view only, which stands in at every corner
 with twice the derate of the cells, so paths through a macro are estimates at
@@ -352,7 +350,7 @@ One extraction, with the platform's single set of rules, serves every corner.
 ``rst_n`` carries a check against ``clk`` at the clear pins of the reset
 synchronizer in the models, with the clock's insertion delay counted, while the constraints bound its wire
 by a maximum delay that ignores the insertion delay. The two differ by that
-delay (239 ps at SS), so the check leaves ``rst_n`` out. ``scan_en`` is held
+delay (more than 200 ps at SS), so the check leaves ``rst_n`` out. ``scan_en`` is held
 by case analysis in both modes and has no arcs in the models. In the shift
 mode the top uses the functional models, whose ``scan_in`` and ``scan_out``
 arcs are there beside the functional ones, which can only make shift timing

@@ -696,6 +696,52 @@ The broadcast from the fine raster's coefficient copy to the sixteen pixel
 evaluators is a single-cycle path within the fine raster. Stall and broadcast
 close without multicycle or false-path exceptions.
 
+Known risks at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan named four timing risks. Each closed without a multicycle or
+false-path exception. The table gives the worst setup path of each at SS in
+layout run r9, timed on the sign-off run's own parasitics in a session of our
+own (``make timing-excerpt``), which reads up to about 5 ps below sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - Risk
+     - Worst path, start to end
+     - Slack (ps)
+     - What closes it
+   * - Stall fan-out to the enables
+     - ``u_stall.g_copy[2].copy_q`` to ``u_depth.g_slice[0].u_slice.new_q[67]``;
+       to a clock-gate enable, ``g_copy[1]`` to ``u_raster_fine.u_gate_bin``
+     - +303.7, +379.7
+     - The stall register has four copies, one for setup and the coarse
+       raster and one each for the fine raster, depth and dispatch, so no
+       copy drives the whole pipeline.
+   * - Depth loop, SRAM to compare to select
+     - D2 ``rd_out[77]`` to D1 ``wd_in[78]``
+     - +83.6
+     - Each slice is placed at the channel that its macro's pins face (the
+       layout picture of run r9 shows them in and below the D0 and D1
+       channel and the D2 and C0 channel), which keeps the merge wires within
+       the budget above.
+   * - Dispatch and blend toward the notch against the color banks toward the
+       south resolve edge
+     - ``u_resolve.axi_wdata[225]`` to ``axi_wdata[225]``; ``u_dispatch.disp_data[30]``
+       to ``disp_data[30]``; C0 ``rd_out[51]`` to ``u_color.beat_data[51]``
+     - +159.0, +188.7, +407.6
+     - Every port has its own register, and the color banks' read data is
+       registered in ``beat_data`` before it crosses the band to resolve, so
+       no path runs from a macro to an edge in one cycle.
+   * - Coefficient broadcast across the rasterizer
+     - ``u_setup.out_edge_rise[52]`` to ``u_raster_coarse.coef_edge_reach_q[80]``;
+       ``u_raster_fine.depth_dx_q[18]`` to ``g_pixel[9].u_pixel.depth_sum_q[32]``
+     - +70.0, +86.8
+     - The coefficients are copied from setup to the coarse raster and again
+       into the fine raster, so each copy drives only its own evaluators
+       within one cycle.
+
 Crossings
 ~~~~~~~~~
 
@@ -812,8 +858,8 @@ Results
      - Source
    * - Placed cells, ``BLEND_LANES`` = 4
      - about 50,000
-     - 54,357 (43,331 after synthesis)
-     - layout run r8, sign-off
+     - 54,558 (43,331 after synthesis)
+     - layout run r9, sign-off
    * - In-bin rate (quads per 1000 cycles)
      - 900 or more
      - 961 (948 to 974 over seeds 1 to 10)
@@ -824,30 +870,31 @@ Results
      - ``workload`` run
    * - Starting utilization
      - 52%
-     - 48.4%, a miss set by the macro row
-     - floorplan of runs r7 and r8
+     - 51.94% at a side of 148.50 um (die 44,104.5 um\ :sup:`2`)
+     - floorplan of run r9
    * - SLVT share
      - 28% at most
-     - 6.1%
-     - final netlist of run r8
+     - 7.0%
+     - final netlist of run r9
    * - Setup slack at SS
      - 0 or more
-     - +35.4 ps (estimate)
-     - layout run r8, sign-off
+     - +55.1 ps (estimate)
+     - layout run r9, sign-off
    * - Hold slack at FF
      - 0 or more
-     - +9.1 ps (estimate)
-     - layout run r8, sign-off
+     - +11.4 ps (estimate)
+     - layout run r9, sign-off
    * - Static IR drop
      - 3% at most
-     - 2.36%
-     - layout run r8, sign-off
+     - 2.27%
+     - layout run r9, sign-off
    * - Power
      -
      - 73.7 mW (estimate)
-     - layout run r8, sign-off
+     - layout run r9, sign-off
 
 The rates come from the default seed, with the range over ten seeds in
 parentheses. The timing and power figures rest on the typical-only SRAM views
-and are estimates. Runs r7 and r8 ended in SIGNOFF PASS; the runs before, and the
-causes and fixes of their failures, are recorded with the layout runs.
+and are estimates. Runs r7, r8 and r9 ended in SIGNOFF PASS, r9 on the outline
+of 52%. The runs before, and the causes and fixes of their failures, are
+recorded with the layout runs.

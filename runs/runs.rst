@@ -101,3 +101,30 @@ sign-off's cell and macro area (taps aside) for runs that went through sign-off.
      - 0
      - 408, 0 (s/o) / 0
      - 18,935 (s/o)
+   * - r9 A
+     - layout_r9_outline
+     - detailed route, 6.30 um pin channels
+     - +24.1
+     - 0
+     - +9.9
+     - 0
+     - 408 / not run
+     - 19,109
+   * - r9 B
+     - layout_r9_outline
+     - detailed route, 6.92 um dispatch channel
+     - +43.7
+     - 0
+     - +11.7
+     - 0
+     - 408 / not run
+     - 19,099
+   * - r9
+     - layout_r9_outline
+     - B from a clean checkout, GDS, full sign-off: PASS
+     - +55.1 (s/o)
+     - 0
+     - +11.4 (s/o)
+     - 0
+     - 408, 0 (s/o) / 0
+     - 18,958 (s/o)

@@ -4,68 +4,80 @@ Limmat-ROP is the raster and output-merge slice of a phone GPU. It takes screen-
 one 64x64-pixel bin at a time, rasterizes them into 2x2 quads, tests depth before shading, sends the
 visible quads to the shader cluster, puts the shaded quads back into issue order, blends them into an
 on-chip color buffer and writes each finished bin to the L2 over AXI4. One slice retires one quad per
-cycle at 1.0 GHz. The block is hardened flat on ASAP7, with 54,357 placed cells and ten SRAM macros
-in an L-shaped outline of 307.8 x 153.9 um whose northeast 153.9 x 76.95 um is left for the texture
+cycle at 1.0 GHz. The block is hardened flat on ASAP7, with 54,558 placed cells and ten SRAM macros
+in an L-shaped outline of 297.0 x 148.5 um whose northeast 148.5 x 74.25 um is left for the texture
 unit.
 
-![Layout of limmat_rop, run r8](runs/layout.png)
+![Layout of limmat_rop, run r9: macros, cells by unit and pins by interface](runs/layout_r9.png)
 
-The block is signed off: the full run of the installed `signoff` command, layout run r8, ended in
-SIGNOFF PASS, and the project's own checks passed on the same layout. One target that the command
-does not judge is missed: the starting utilization (see below).
+The block is signed off: the full run of the installed `signoff` command, layout run r9, ended in
+SIGNOFF PASS with nothing pending, and the project's own checks passed on the same layout.
 
 ## Targets and results
 
-All figures come from layout run r8 (`runs/layout_r8_review_fixes.rst`, recorded in
-`runs/signoff.csv`), made by `make signoff` on the sources of commit 55e99a3: the RTL frozen at
-commit 7038572 with the two changes after the freeze that `runs/rtl_freeze.rst` lists, and the
-frozen outline. Slack, power and IR drop rest on the SRAMs' typical-only views, so paths through a
-macro are estimates.
+All figures come from layout run r9 (`runs/layout_r9_outline.rst`, recorded in `runs/signoff.csv`),
+made by `make signoff` on the sources of commit 21123fd in a clean checkout with an empty build folder:
+the RTL frozen at commit 7038572 with the two changes after the freeze that `runs/rtl_freeze.rst`
+lists, and the outline of 52%. Slack, power and IR drop rest on the SRAMs' typical-only views, so
+paths through a macro are estimates.
 
-| Target | Specification | Measured (r8) |
+| Target | Specification | Measured (r9) |
 |---|---|---|
-| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 5% OCV | setup slack +35.4 ps at SS, TNS 0, in both modes |
-| Hold | met at FF as well | hold slack +9.1 ps at FF |
+| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 5% OCV | setup slack +55.1 ps at SS, TNS 0, in both modes |
+| Hold | met at FF as well | hold slack +11.4 ps at FF |
 | Fabric clock | 400 MHz, asynchronous | timed with the crossings bounded at 1.0 ns; crossings check passes |
 | Uncertainty | 30 ps setup, 8 ps hold | as specified in the constraints; sdc check passes |
-| Port budgets | prim 550 ps, disp and shd 400 ps, axi 500 ps, AHB 1.25 ns | as specified, from the mean clock arrival; port skew 19 ps of the 30 ps allowed |
+| Port budgets | prim 550 ps, disp and shd 400 ps, axi 500 ps, AHB 1.25 ns | as specified, from the mean clock arrival; port skew 6 ps of the 30 ps allowed |
 | Modes | functional, scan shift at 100 MHz | both timed at SS, TT and FF (42 of 42 slack items) |
 | Full scan and clock gating | throughout | 16 chains, every flop but the reset synchronizer's, shift checked through every chain; 111 clock gates |
-| Size | about 50,000 placed cells, ten macros | 54,357 placed cells (43,331 after synthesis), `BLEND_LANES` = 4 |
-| Starting utilization | 52% | **48.4%: missed**, the macro row sets the side (open) |
-| SLVT share | at most 28% of cells | 6.1% |
+| Size | about 50,000 placed cells, ten macros | 54,558 placed cells (43,331 after synthesis), `BLEND_LANES` = 4 |
+| Starting utilization | 52% | 51.94% at a side of 148.50 um; die 44,104.5 um2 against the 44,105 allowed |
+| SLVT share | at most 28% of cells | 7.0% |
 | Routing layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; grid to M9 |
-| Static IR drop | at most 3% per rail | 2.36% at 73.7 mW |
+| Static IR drop | at most 3% per rail | 2.27% at 73.7 mW |
 | Stall and broadcast | closed with no multicycle or false path | no exception on either; the 8 exceptions are the clock crossings, `rst_n` and the `scan_en` case analysis |
 | In-bin fill rate | at least 90% of the lanes' peak | 96.1% (961 quads per 1000 cycles; 874 over the whole run) |
 | Backpressure run | no lost, duplicated or reordered quad, images bit-exact | passes, on the RTL and on both netlists |
 | DRC, LVS, routing | clean | 0 markers outside the kit's stock set, LVS clean, 0 router violations |
 
+The specification's four timing risks, worst setup path at SS in r9 (timed on the sign-off run's
+own parasitics in a session of our own, which reads up to about 5 ps below sign-off; see the
+specification's timing section for what closes each):
+
+| Risk | Worst path | Slack |
+|---|---|---|
+| Stall fan-out to the enables | `u_stall.g_copy[2].copy_q` to `u_depth.g_slice[0].u_slice.new_q[67]`; to a clock-gate enable, `g_copy[1]` to `u_raster_fine.u_gate_bin` | +303.7 ps, +379.7 ps |
+| Depth loop, SRAM to compare to select | D2 `rd_out[77]` to D1 `wd_in[78]` | +83.6 ps |
+| Dispatch and blend toward the notch against the color banks toward resolve | `u_resolve.axi_wdata[225]` to `axi_wdata[225]`; `u_dispatch.disp_data[30]` to `disp_data[30]`; C0 `rd_out[51]` to `u_color.beat_data[51]` | +159.0, +188.7, +407.6 ps |
+| Coefficient broadcast across the rasterizer | `u_setup.out_edge_rise[52]` to `u_raster_coarse.coef_edge_reach_q[80]`; `u_raster_fine.depth_dx_q[18]` to `g_pixel[9].u_pixel.depth_sum_q[32]` | +70.0, +86.8 ps |
+
 ## Closed and open
 
-Closed: the specification and review tables (with the six cases of the second review), the Murphi
-models of the reorder protocol and the stall pipeline, the RTL, the reference model and the
-eleven-run testbench with 99.9% line and 99.1% branch coverage and every drawn mutant caught, the constraints of both modes, the flow from
-synthesis to GDS, the hand-off views, and the full sign-off.
+Closed: the specification and review tables (with the six cases of the second review and the ten
+findings on the floorplan at 148.50 um), the Murphi models of the reorder protocol and the stall
+pipeline, the RTL, the reference model and the eleven-run testbench with 99.9% line and 99.1% branch
+coverage and every drawn mutant caught, the RTL's assertions in all eleven runs, the constraints of
+both modes, the flow from synthesis to GDS at the outline of 52%, the full sign-off with nothing
+pending, and the hand-off views with their check.
 
-Open, with its figure in `signoff/pending`:
-
-- `starting_utilization`: 48.4% against 52%. The row of seven 256x128 macros with its pin channels
-  needs a side of 153.90 um, while the cells and macros alone would need 148.5 um at 52%
-  (`runs/rtl_freeze.rst`). The design is not padded to reach it.
+Nothing is pending in `signoff/pending`.
 
 Weak points, written down so that they are not mistaken for closed:
 
-- Hold has 9 ps of margin at FF.
+- Hold has 11 ps of margin at FF, on scan links.
 - Dispatch backpressure is a quad held at the port. With the port register empty, `disp_ready` low
   stalls nothing, so that `disp_valid` never waits for `disp_ready`; the freeze within three cycles
   counts from a refused quad, not from `disp_ready` falling alone (`doc/spec.rst`, stall).
-- The sign-off DRC deck samples 100 of the die's 496 windows.
+- The sign-off DRC deck samples 100 windows of the die.
 - IR drop is taken with ideal supplies over the M9 pins, not at bump positions.
 - The equivalence check that CI runs on the placed netlist uses weakened settings (`tools/README.rst`);
-  the sign-off's own equivalence and RTL checks passed in full on r8.
+  the sign-off's own equivalence and RTL checks passed in full on r9.
 - A guard in `rop_color` for a reorder entry of a fourth kind can't be reached from the ports, so a
   mutant there would survive if it is drawn.
+- The assertion runs in CI draw their own random stimulus, so they are not the same cycles as the
+  sign-off bench's runs.
+- The timing models are checked on a sample of 61 ports, and `rst_n` is left out of that comparison
+  (`doc/integration.rst`).
 
 ## Building and testing
 
@@ -75,16 +87,20 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the testbench with coverage and mutants through the sign-off command, the four-state check
 after reset, the flow through placement, equivalence of the placed netlist with the RTL, the early
-sign-off on the placed design and the floorplan check, then the flow on to the GDS and the tests of
-the project's own sign-off scripts, each on its bad input, in about 10 minutes on 4 cores.
+sign-off on the placed design and the floorplan check, then the flow on to the GDS, the eleven
+testbench runs in the simulator with the RTL's assertions on, and the tests of the project's own
+scripts, each on its bad input.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, runs the sign-off command in full
 and then the project's own checks on the same layout: scan shift through every chain, floorplan and
 utilization over the L, clock skew and insertion delay, the cell mix with the SLVT share, and the
 four-state check on the final netlist. It takes a little over an hour on 4 cores. `make views`
-writes the hand-off views into `build/limmat_rop/views/`: GDS, DEF, netlist, SPEF, the LEF abstract,
-SS, TT and FF timing models (one session a corner) and the constraints. `make model` runs the Murphi
-models outside CI (package `rumur`). The build folder is best a link to a folder under /var/cache.
+writes the hand-off views into `build/limmat_rop/views/` and checks them (see below). `make release`
+runs `make signoff`, then the sign-off command's release bars on the same layout, then the views with
+their check and the check's test on broken views. `make timing-excerpt` quotes a sign-off run's worst
+paths and times the four timing risks, `make congestion-map` draws the global route's congestion, and
+`make layout-picture RUN=rN` draws the layout by unit. `make model` runs the Murphi models outside CI
+(package `rumur`). The build folder is best a link to a folder under /var/cache.
 
 The design is flat, so the sign-off's flat timing across a hierarchy does not apply.
 
