@@ -89,7 +89,8 @@ It runs the testbench with coverage and mutants through the sign-off command, th
 after reset, the flow through placement, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed design and the floorplan check, then the flow on to the GDS, the eleven
 testbench runs in the simulator with the RTL's assertions on, and the tests of the project's own
-scripts, each on its bad input.
+scripts, each on its bad input, in about 12 minutes on 4 cores (19 steps from a clean clone with an
+empty HOME).
 
 `make signoff` rebuilds the design from a clean checkout to GDS, runs the sign-off command in full
 and then the project's own checks on the same layout: scan shift through every chain, floorplan and
