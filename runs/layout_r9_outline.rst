@@ -256,8 +256,10 @@ and the blend lanes' products). The run gives no single cause for the gain.
 
 Not checked or weak:
 
-- The DRC deck ran on 100 of the die's windows, as sign-off samples them, and 57,868 markers lie in
-  rules that stock blocks break too.
+- The DRC deck ran on 90 of the die's 450 windows, as sign-off samples them, and 57,868 markers lie
+  in 14 rules that stock blocks break too.
+- The RTL check is not a full proof: 526 of 35,267 compare points, at the register files' read and
+  write enables, rest on 20,000 random cycles.
 - The SRAM views are typical only, so the slack of every path through a macro is an estimate.
 - IR drop was taken with ideal supplies over the M9 pin shapes, not at bump positions.
 - Hold has 11 ps of margin at FF, on scan links.

@@ -128,3 +128,12 @@ sign-off's cell and macro area (taps aside) for runs that went through sign-off.
      - 0
      - 408, 0 (s/o) / 0
      - 18,958 (s/o)
+   * - release 1.0
+     - release_1_0
+     - r9 again from a clean checkout of 42b768a: make signoff, signoff --release, views: PASS
+     - +55.1 (s/o)
+     - 0
+     - +11.4 (s/o)
+     - 0
+     - 408, 0 (s/o) / 0
+     - 18,958 (s/o)

@@ -10,16 +10,19 @@ unit.
 
 ![Layout of limmat_rop, run r9: macros, cells by unit and pins by interface](runs/layout_r9.png)
 
-The block is signed off: the full run of the installed `signoff` command, layout run r9, ended in
-SIGNOFF PASS with nothing pending, and the project's own checks passed on the same layout.
+The block is signed off and released as 1.0. The full run of the installed `signoff` command on
+layout run r9 ended in SIGNOFF PASS with nothing pending, and the project's own checks passed on the
+same layout. Release 1.0 built that layout again from a clean checkout of commit 42b768a with
+`make release`: the full sign-off, the sign-off command's release bars and the hand-off views' check
+all passed, with exactly r9's figures (`runs/release_1_0.rst`).
 
 ## Targets and results
 
 All figures come from layout run r9 (`runs/layout_r9_outline.rst`, recorded in `runs/signoff.csv`),
 made by `make signoff` on the sources of commit 21123fd in a clean checkout with an empty build folder:
 the RTL frozen at commit 7038572 with the two changes after the freeze that `runs/rtl_freeze.rst`
-lists, and the outline of 52%. Slack, power and IR drop rest on the SRAMs' typical-only views, so
-paths through a macro are estimates.
+lists, and the outline of 52%. Release 1.0 reproduced every figure. Slack, power and IR drop rest on
+the SRAMs' typical-only views, so paths through a macro are estimates.
 
 | Target | Specification | Measured (r9) |
 |---|---|---|
@@ -68,7 +71,9 @@ Weak points, written down so that they are not mistaken for closed:
 - Dispatch backpressure is a quad held at the port. With the port register empty, `disp_ready` low
   stalls nothing, so that `disp_valid` never waits for `disp_ready`; the freeze within three cycles
   counts from a refused quad, not from `disp_ready` falling alone (`doc/spec.rst`, stall).
-- The sign-off DRC deck samples 100 windows of the die.
+- The sign-off DRC deck samples 90 of the die's 450 windows.
+- The sign-off's RTL check is not a full proof: 526 of 35,267 compare points, at the register files'
+  read and write enables, rest on 20,000 random cycles.
 - IR drop is taken with ideal supplies over the M9 pins, not at bump positions.
 - The equivalence check that CI runs on the placed netlist uses weakened settings (`tools/README.rst`);
   the sign-off's own equivalence and RTL checks passed in full on r9.
@@ -78,6 +83,25 @@ Weak points, written down so that they are not mistaken for closed:
   sign-off bench's runs.
 - The timing models are checked on a sample of 61 ports, and `rst_n` is left out of that comparison
   (`doc/integration.rst`).
+
+## Release 1.0
+
+The top owner takes these views from `build/limmat_rop/views/`, written by `make views` from the
+routed layout (or by `make release` from a clean checkout, which also signs the layout off first):
+
+| File | Contents |
+|---|---|
+| `limmat_rop.gds` | the layout, with the SRAM macros as empty cells |
+| `limmat_rop.lef` | the abstract: the L as an `OVERLAP` footprint, pins on their edges, supply pins on M9, nothing in the notch |
+| `limmat_rop.v`, `limmat_rop.def` | the final netlist (without taps, decaps and fill) and DEF |
+| `limmat_rop.spef` | parasitics of the routed wires |
+| `limmat_rop_slow.lib`, `limmat_rop_typical.lib`, `limmat_rop_fast.lib` | timing models at SS, TT and FF, one session a corner, with the clock insertion delay inside and no driver counted in |
+| `limmat_rop_func.sdc`, `limmat_rop_shift.sdc` | the constraints of both modes, each one standalone file |
+
+`make views` reads them back and fails on a footprint that isn't the L, an obstruction in the notch,
+a pin off its documented edge or layer, or a model more than 5 ps from flat timing of the netlist
+and SPEF at its corner. How to place the block, feed its grid and use the models is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
 
