@@ -3,7 +3,8 @@ Protocol models
 
 The dispatch, return and drain protocol of the reorder buffer and the stall
 pipeline in front of it are model-checked in Murphi with Rumur. The two models
-are in ``model/``. ``make model`` generates each verifier, compiles it and runs
+are in ``model/``, with a third for the state crossing between ``hclk`` and
+``clk``. ``make model`` generates each verifier, compiles it and runs
 it, and fails unless every design configuration ends without error and every
 mutant ends with its own error. It runs outside CI and takes under two minutes
 with four threads. Generated C, binaries and logs go to
@@ -234,6 +235,82 @@ off, so that the liveness property itself must catch it. Both mutants of the
      - as above, with an empty port register filled under an allocation hold
      - deadlock
 
+State crossing model
+--------------------
+
+``rop_state_cdc.m`` holds the state handshake of ``rop_state_cdc`` and its
+resets for release 1.1, and release 1.0's with ``CORE_RESET_IN_FABRIC`` false.
+Each rule is one clock edge of one side, so the two clocks interleave freely
+and every ratio and every change of ratio is covered. The fabric side has the
+register set, the dirty flag, the request, the held word, the acknowledge
+synchronizer, the "core has state" synchronizer and the two-flop synchronizer
+of ``rst_n``. The core side has the request synchronizer, the acknowledge,
+``state_valid`` and the pending copy. A register set is a number: 0 for the
+defaults, one number for each set written, and one for a held word that was
+never loaded.
+
+The environment writes up to three sets, asserts the fabric reset up to twice
+and the core reset up to twice, in any order and at any edge. The fabric reset
+and the core side of the core reset act at the next edge of their clock. The
+fabric side samples ``rst_n`` on ``hclk``, and ``rst_n`` stays low across at
+least ``CORE_RESET_HCLK_EDGES`` of its edges. At power-up both resets are
+asserted.
+
+The model checks:
+
+- the invariant "held word loaded while the core may sample it": no state has
+  the fabric side about to load the held word while the core side is about to
+  load the pending copy from it. Two such edges can fall arbitrarily close, so
+  the core can take a mix of two sets;
+- that the core never loads a held word that was never loaded;
+- the liveness properties "the last set written reaches the core" and "the
+  fabric's set reaches the core after a core reset": once the environment is
+  quiet, every state can still reach one in which the core holds that set and
+  the handshake is idle.
+
+Quiet states are normal here, so the runs leave Rumur's deadlock detection
+off, and the liveness properties stand for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run
+     - Expected
+   * - ``state_cdc``
+     - pass, release 1.1
+   * - ``state_cdc_writes4_resets3``
+     - pass, with four writes and three resets of each kind
+   * - ``state_cdc_release_1_0``
+     - "held word loaded while the core may sample it"
+   * - ``state_cdc_release_1_0_lost_set``
+     - release 1.0 with the invariant off: "the last set written reaches the
+       core" violated
+   * - ``state_cdc_req_reset_by_fabric``
+     - the request also reset by the fabric reset: the invariant fails
+   * - ``state_cdc_ack_sync_reset_by_fabric``
+     - the acknowledge synchronizer also reset by the fabric reset: the
+       invariant fails
+   * - ``state_cdc_core_reset_two_edges``
+     - ``rst_n`` low across only two ``hclk`` edges: the invariant fails
+
+Release 1.0's shortest counterexample is a fabric reset in the cycle after a
+request rose, with the core's request synchronizer already holding the
+request. The fabric side comes out of its reset, its acknowledge
+synchronizer falls to the core's low acknowledge within two ``hclk`` edges,
+and it sends the next set while the core, on a slower clock, has yet to take
+the old request. Its lost-set counterexample continues the same start: the
+core takes the old request and acknowledges it just after the fabric side
+raised the next one, the fabric side drops the new request on the old
+acknowledge, and the core never sees it. The testbench's ``state_crossing``
+run has this sequence as a directed case.
+
+With ``rst_n`` low across only two ``hclk`` edges, a request raised while the
+core is in reset is still up when a fast core is released, and the fabric
+side drops it one edge later, which is the 1.0 fault again. Three edges are
+enough in the model. The interface asks for four ``hclk`` cycles, because the
+first edge may find the synchronizer's first flop metastable.
+
 Results
 -------
 
@@ -278,6 +355,16 @@ threads.
      - 45,441
      - 301,049
      - 2 s
+   * - ``state_cdc``
+     - 3 writes, 2 resets of each kind
+     - 52,947
+     - 164,916
+     - below 1 s
+   * - ``state_cdc_writes4_resets3``
+     - 4 writes, 3 resets of each kind
+     - 186,055
+     - 590,674
+     - below 1 s
    * - ``stall_rob6_queue4_tile2``
      - 6 entries, queue 4, tiles of up to 2 quads
      - 1,856,497
@@ -319,6 +406,11 @@ What the models leave out
 - The ``stall_q`` copies (one copy is modelled) and resets after the first.
 - Tags are 2 to 3 bits wide instead of 7, and the stray counter saturates at
   2 instead of 255.
+- In the state crossing model: the register file, AHB timing and byte lanes
+  (a write is one edge that changes the whole set), the error and stray
+  count synchronizers, setup's front and back copies (a bin uses the pending
+  copy, which the testbench checks), and metastability beyond the choice of
+  which edge comes first.
 
 Testbench cases
 ---------------

@@ -111,6 +111,19 @@ run stall_write_held rop_stall.m "depth read not written on the next edge" WRITE
 run stall_ready_stalls_empty_port rop_stall.m "deadlock" READY_STALLS_EMPTY_PORT=true READY_WAITS_VALID=true
 run stall_alloc_hold_pop rop_stall.m "deadlock" READY_STALLS_EMPTY_PORT=true ALLOC_HOLD_POP=true READY_WAITS_VALID=true
 
+# State crossing model, release 1.1 design and release 1.0
+run state_cdc rop_state_cdc.m pass --deadlock-detection=off
+run state_cdc_release_1_0 rop_state_cdc.m "held word loaded while the core may sample it" CORE_RESET_IN_FABRIC=false --deadlock-detection=off
+run state_cdc_release_1_0_lost_set rop_state_cdc.m "the last set written reaches the core\" violated" CORE_RESET_IN_FABRIC=false CHECK_LOAD_WHILE_SAMPLED=false --deadlock-detection=off
+
+# State crossing model, mutants
+run state_cdc_req_reset_by_fabric rop_state_cdc.m "held word loaded while the core may sample it" REQ_RESET_BY_FABRIC=true --deadlock-detection=off
+run state_cdc_ack_sync_reset_by_fabric rop_state_cdc.m "held word loaded while the core may sample it" ACK_SYNC_RESET_BY_FABRIC=true --deadlock-detection=off
+run state_cdc_core_reset_two_edges rop_state_cdc.m "held word loaded while the core may sample it" CORE_RESET_HCLK_EDGES=2 --deadlock-detection=off
+
+# Larger state crossing model
+run state_cdc_writes4_resets3 rop_state_cdc.m pass WRITES=4 FABRIC_RESETS=3 CORE_RESETS=3 --deadlock-detection=off
+
 # Larger stall model, on request
 if [ "${MODEL_LARGE:-0}" = 1 ]; then
   run stall_rob6_queue4_tile2 rop_stall.m pass ROB_SIZE=6 ROB_ALMOST_FULL=5 QUEUE_SIZE=4 QUEUE_HIGH_WATER=3 TILE_QUADS=2 SEQ_LIMIT=24
