@@ -33,7 +33,8 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with
      - in
      - 1
      -
-     - core clock, 1.0 GHz (100 MHz in shift)
+     - core clock, 1.0 GHz (100 MHz in shift), at any frequency from
+       100 MHz up in functional use
    * - ``hclk``
      - in
      - 1
@@ -44,7 +45,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with
      - 1
      -
      - core reset, active low, asserted asynchronously, bounded by a 1.0 ns
-       maximum delay
+       maximum delay, held low for at least four ``hclk`` cycles
    * - ``ahb_hresetn``
      - in
      - 1
@@ -662,9 +663,9 @@ fabric reset, and the AHB master issues no transfer during it.
        core goes on with its pending copy. The first register write after the
        reset sends the whole set, so software writes every register again
        before that set is needed. A transfer in the first address phase after
-       the reset is taken. A handshake that was in progress delivers either
-       nothing or the set that was being sent, never the defaults. The fabric
-       side waits for the acknowledge to be low before its first request.
+       the reset is taken. A handshake that was in progress is completed, and
+       the core receives the set that was being sent. A set written after the
+       reset is sent once that handshake has been acknowledged.
    * - Both
      - As the core reset, and the core then receives the default set.
 
@@ -713,7 +714,7 @@ Where requests meet
    * - A bin start after a core reset, before the state set has arrived
      - ``prim_ready`` is low until the set has arrived.
    * - A core reset during a state handshake
-     - The handshake completes or restarts, and the core takes the whole
+     - Both sides of the handshake restart, and the core takes the whole
        current set. It never takes a partial set.
    * - A core reset during a resolve burst
      - The burst is not completed. The L2 port is reset with the core.
@@ -732,10 +733,19 @@ Where requests meet
        resolve of the bin before it
      - The waiting bin blends and resolves with its own set, whatever sets
        arrive before its drain.
-   * - A fabric reset in the ``hclk`` cycle after a state request rose
-     - The core takes the whole set that was being sent. The held word has
-       no reset and changes only while neither the request nor the
-       synchronized acknowledge is high.
+   * - A fabric reset in the ``hclk`` cycle after a state request rose, or
+       in any later cycle before the acknowledge is seen
+     - The request stays up, and the core takes the whole set that was being
+       sent, at any ratio of ``clk`` to ``hclk``. The held word has no reset
+       and changes only while neither the request nor the synchronized
+       acknowledge is high.
+   * - A register write in the first address phase after such a fabric reset
+     - The new set is sent after the acknowledge of the set in progress has
+       been seen and has fallen again, and the core ends with the new set.
+   * - ``clk`` slowed or sped up while a set is crossing (a change of the
+       core's frequency)
+     - The set arrives whole. The handshake does not depend on the ratio of
+       the two clocks, and only the crossing time changes.
    * - Address and data of a resolve burst
      - W beats may come before their address, as AXI4 allows. Write
        responses may come at any time.

@@ -329,6 +329,64 @@ when the marker reaches it, and the back copy waits in setup's FIFO until the
 drain reaches the bin's start. A bin therefore uses one state set throughout,
 even while the previous bin's quads are still in the shader cluster.
 
+The crossing
+~~~~~~~~~~~~
+
+The fabric side loads the held word and raises the request in the same
+``hclk`` cycle, and only while the request is low and the synchronized
+acknowledge is low. The core side loads the pending copy when the
+synchronized request is high and its acknowledge is still low, and raises the
+acknowledge in that cycle. The fabric side drops the request when it sees the
+acknowledge, and the core drops the acknowledge when it sees the request low.
+The held word is therefore unchanged from the cycle in which the request rises
+until the fabric side has seen the acknowledge of that request, and the core
+samples it only inside that window, at any ratio of the two clocks.
+
+A reset on one side must not cut the handshake short while the other side is
+still in it. The request, the held word and the acknowledge synchronizer on
+``hclk`` are therefore not touched by the fabric reset. They are reset by the
+core reset instead, which reaches ``hclk`` through a two-flop synchronizer of
+``rst_n`` of its own. Both halves of the handshake thus start again together
+after a core reset, and a fabric reset leaves the handshake running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Reset
+     - Fabric side (``hclk``)
+     - Core side (``clk``)
+   * - Fabric (``ahb_hresetn``)
+     - The registers return to their defaults and the dirty flag clears. No
+       new request is raised during the reset. A request in progress stays
+       up until its acknowledge is seen, and the held word keeps the set that
+       was being sent.
+     - Nothing. A request in progress is taken and acknowledged as usual.
+   * - Core (``rst_n``)
+     - Three or four ``hclk`` edges after ``rst_n`` falls, the request drops
+       and the acknowledge synchronizer is set, so the first request after
+       the reset waits until the acknowledge has been seen low. No request is
+       raised while this reset lasts.
+     - The request synchronizer, the acknowledge and ``state_valid`` clear,
+       and the pending copy returns to the defaults. The fabric side then
+       sees "core has state" at 0 and sends its whole set again.
+
+``rst_n`` must be held low for at least four ``hclk`` cycles, so that the
+fabric side has dropped the request before the core side is released. A
+shorter pulse can leave a request that rose during the core reset up until
+after the core has been released, and then cut it short. The fabric reset
+has no such limit. The state crossing model (Verification) checks the
+handshake with both resets at any interleaving of the two clocks and finds a
+held word loaded while the core samples it when ``rst_n`` covers only two
+``hclk`` edges.
+
+Release 1.0 reset the request and the acknowledge synchronizer with the fabric
+reset. A fabric reset in the cycles after a request rose then dropped a
+request that the core could still take, and with ``clk`` slower than ``hclk``
+the core could load the held word while the fabric side loaded the next set,
+or take the acknowledge of the old request for the new one and miss the new
+set. Release 1.0 therefore required ``clk`` to be faster than ``hclk``.
+
 Memories
 --------
 
@@ -416,15 +474,17 @@ set again, and ``prim_ready`` stays low until that set has arrived. The
 binning unit is reset with the core and restarts at a record boundary, so
 ``rop_prim_in`` then takes the first word as a header and drops whole records
 up to the next bin start, which it takes. Resolve thus runs only for a bin
-whose start was seen since the reset. The synchronizer of the "core has
-state" bit resets to 1, so a reset of ``hclk`` alone sends nothing. It returns
-the registers to their defaults and leaves the core running on its copies.
-After a fabric reset the fabric side waits for the acknowledge to fall before
-its first request. The held word has no reset and is loaded only when
-neither the request nor the synchronized acknowledge is high, so a fabric
-reset in the middle of a transfer leaves the word that the core samples
-unchanged. The interface specification gives the outcome of each reset at
-the ports.
+whose start was seen since the reset. A reset of ``hclk`` alone returns the
+registers to their defaults and sends nothing, and the core goes on with its
+copies. The synchronizer of the "core has state" bit resets to 1 with the
+fabric, so a fabric reset does not trigger a send. How each reset acts on the
+state handshake is given under State copies, and the interface specification
+gives the outcome of each reset at the ports.
+
+``rst_n`` also reaches ``hclk`` through a two-flop synchronizer without a reset
+in ``rop_state_cdc``, whose output resets the fabric side of the state
+handshake. Its flops are ordinary scan flops on the ``hclk`` chain. It is the
+only use of ``rst_n`` outside ``rop_reset_sync``.
 
 Modes are ``func`` and ``shift``. ``shift`` runs both clocks at 100 MHz with
 ``scan_en`` held at 1. The design is full scan with clock gating throughout,
@@ -745,12 +805,13 @@ own (``make timing-excerpt``), which reads up to about 5 ps below sign-off.
 Crossings
 ~~~~~~~~~
 
-The held state word, the request and acknowledge, and the status bits cross
-between ``clk`` and ``hclk``. Their paths are bounded by a maximum delay of
-one core period (1.0 ns) instead of being timed as synchronous paths, because
-the clocks are asynchronous and the two-flop synchronizers or the held word
-make the capture safe. Hold is not checked across them for the same reason.
-The reset input ``rst_n`` is bounded the same way.
+The held state word, the request and acknowledge, the status bits and
+``rst_n`` into its ``hclk`` synchronizer cross between ``clk`` and ``hclk``.
+Their paths are bounded by a maximum delay of one core period (1.0 ns) instead
+of being timed as synchronous paths, because the clocks are asynchronous and
+the two-flop synchronizers or the held word make the capture safe. Hold is not
+checked across them for the same reason. The reset input ``rst_n`` is bounded
+the same way.
 
 Power and IR drop
 -----------------
