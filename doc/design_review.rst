@@ -363,6 +363,103 @@ kit's LEF files by hand and ran no flow. Findings:
      - Pin placement stop
      - no change
 
+Release 1.1 state crossing
+--------------------------
+
+Before the crossing patch was written, the changed State copies and reset
+sections of the specification, the interface specification's reset outcomes
+and the ECO plan went to a reviewer who had only those documents and the
+requirements. The reviewer worked resets at every phase of a request, both
+resets overlapping, power-up, scan and clock steps at ratios from 100 MHz to
+1.0 GHz against 400 MHz, and found no case of wrong data or a hang when the
+rules are kept. Findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - "A set takes a few tens of nanoseconds to cross" is false at 100 MHz.
+       A set written while another is crossing waits for that handshake to
+       end and can take about 140 ns.
+     - moderate
+     - The interface specification gives the bound, 12 ``clk`` cycles plus 8
+       ``hclk`` cycles after the write's data phase.
+     - ``state_crossing`` run, whose bins after the bound must use the last
+       set written
+     - fixed
+   * - E2
+     - A mix of two sets can't appear in zero-delay simulation, a lost set
+       looks like one still crossing, no run applies a reset of exactly four
+       ``hclk`` cycles, and a model without metastability can't show why four
+       and not three. With a first flop that resolves late, a three-edge
+       ``rst_n`` pulse lets a request raised at the first edge outlive the
+       core's release and be cut short.
+     - moderate
+     - Two assertions in ``rop_state_cdc`` (the held word never loads while
+       the core may take it; the core takes it only while the request is
+       up). The bench checks each set against the crossing bound. Core
+       resets of exactly four ``hclk`` cycles at 100 MHz and 1.0 GHz. The
+       model's ``rst_n`` synchronizer may resolve late on the first edge:
+       three edges fail, four pass.
+     - ``state_crossing`` run, the assertion runs, ``make model``
+       (``state_cdc``, ``state_cdc_core_reset_three_edges``)
+     - fixed
+   * - E3
+     - At power-up, and after scan, the request and the held word are
+       cleared only by ``rst_n``. If ``rst_n`` is released before ``hclk`` has
+       run four edges, the core can take a random word and draw a bin with
+       it.
+     - moderate
+     - The interface asks for ``rst_n`` low for four ``hclk`` cycles while
+       ``hclk`` runs, at power-up and after scan, and the integration notes
+       list it. The four-state check runs on the ECO's netlist.
+     - Four-state check on the ECO's final netlist
+     - fixed
+   * - E4
+     - The ECO plan's ``[frozen]`` exceptions miss the copied cone gates,
+       repair buffers, resized cells and the two new ``hclk`` sinks. Locking
+       every start cell contradicts resizing them. A register-by-register
+       comparison misses the held word's clock gate enable, which gains the
+       core reset term. The plan does not say that the final netlist is
+       proved, nor where the new path's constraint lives, nor how the cell
+       limit is derived.
+     - moderate
+     - Cells that the ECO adds carry its own prefix and are excepted by it.
+       Repair resizes only those. The comparison takes clock gate enables and
+       outputs as endpoints too. Sign-off's equiv and rtl checks prove the
+       final netlist. The existing bound on every path from ``rst_n`` covers
+       the new one. The goals are derived from the synthesized cone before the
+       first run.
+     - ECO plan, the ECO's sign-off configuration and its frozen check
+     - fixed
+   * - E5
+     - The plan says the dirty flag and the held word are unchanged, but
+       their clear and load conditions follow the request's rise, which now
+       excludes the synchronized core reset.
+     - remark
+     - The plan says so.
+     - ECO plan
+     - fixed
+   * - E6
+     - Text: ``ahb_hresetn`` no longer resets every ``hclk`` flop, the new
+       synchronizer flops have no reset, the Verification section lacked the
+       model and the twelfth run, the two outcome tables disagreed on when a
+       set written after a fabric reset goes, "from 100 MHz up" had no upper
+       end, and "Both" is false when ``ahb_hresetn`` comes after ``rst_n`` has
+       risen and the fabric side has already resent its old set.
+     - remark
+     - Each sentence is corrected, and the interface specification gives the
+       outcome of a fabric reset that comes after ``rst_n`` has risen.
+     - Specification and interface specification
+     - fixed
+
 The runs are those of the top-level testbench, described in the
 specification's verification section. The Murphi models and the testbench
 cases taken from them are described in the protocol models document.

@@ -42,16 +42,21 @@ reset, as the specification's State copies section describes. In
   without a reset (the core reset as seen by the fabric side);
 * the request and the two flops of the acknowledge synchronizer are reset by
   that synchronized core reset instead of ``ahb_hresetn``;
-* the fabric side raises no request while either reset is asserted;
-* the dirty flag, the "core has state", error and stray count synchronizers,
-  the held word and the whole core side are unchanged.
+* the fabric side raises no request while either reset is asserted, so the
+  conditions that load the held word (its clock gate's enable) and clear the
+  dirty flag gain the synchronized core reset too;
+* the dirty flag's reset, the "core has state", error and stray count
+  synchronizers and the whole core side are unchanged.
+* two assertions check the model's invariant in simulation: the held word
+  never loads while the core side may take it, and the core takes it only
+  while the request is up.
 
 ``limmat_rop`` connects ``rst_n`` to the new port. No other module changes.
 The new flops are scan flops on the ``hclk`` chain (chain 15). No clock gate
 is added or removed, and the held word's clock gate keeps its test enable.
 
 The interface gains one requirement: ``rst_n`` is held low for at least four
-``hclk`` cycles. The requirement that ``clk`` be faster than ``hclk`` is gone,
+``hclk`` cycles while ``hclk`` runs, at power-up and after scan too. The requirement that ``clk`` be faster than ``hclk`` is gone,
 and ``clk`` may run at any frequency from 100 MHz up.
 
 Verification
@@ -73,7 +78,11 @@ Verification
 * The other eleven runs, coverage and mutants run on the patched RTL as for
   1.0, and the whole bench stays under 40 seconds.
 * Scan shift through all sixteen chains is simulated on the ECO's final
-  netlist.
+  netlist, and so is the four-state check that no control output is unknown
+  after both resets.
+* Sign-off's equiv and rtl checks prove the ECO's final netlist against the
+  patched RTL's synthesized netlist and against the patched RTL.
+* The RTL assertions run in the simulator with the twelve runs.
 
 The ECO
 -------
@@ -82,26 +91,31 @@ The ECO
 ``tb/`` under the ECO's build folder and synthesizes the copy with 1.0's
 script and settings. The ECO stage then works on 1.0's routed database:
 
-1. The registers whose next-state or reset logic differs, and the new ones,
-   are found by comparing the two synthesized netlists register by register.
-   Their fan-in cones are copied from the new netlist into the database, and
-   the gates of the old cones that nothing else reads are removed.
+1. The endpoints whose logic differs, and the new ones, are found by
+   comparing the two synthesized netlists endpoint by endpoint: register
+   inputs, clock gate enables and outputs. Their fan-in cones are copied from
+   the new netlist into the database under an instance prefix of the ECO's
+   own, and the gates of the old cones that nothing else reads are removed.
 2. The new cells are placed at free sites near their loads, with every cell
    of the start database locked, and the new flops are swapped to scan flops
    and stitched into the ``hclk`` chain at the nearest link.
-3. Timing repair may add or resize cells around the new ones but moves no
-   start cell. The touched nets are routed incrementally.
+3. Timing repair may add buffers and resize the ECO's own cells, but moves
+   and resizes no start cell. The touched nets are routed incrementally.
 4. Fill, the final views and the GDS are made as for 1.0.
 
 Release 1.0 has no spare cells, so this is an all-layer ECO and not a
 metal-only one.
 
 The ECO has its own sign-off configuration, ``signoff/limmat_rop_eco1.toml``,
-with the same limits as 1.0. Its ``[frozen]`` table compares the ECO's final
-database with 1.0's (ports, pins, pin order, outline, placement and the clock
-tree), and excepts only the cells that the patch removes and the flops that
-it adds. Its own targets are derived from the synthesized cone once the patch
-is synthesized: cells added and removed at most twice the cone's count.
+with the same limits and constraints as 1.0. The new path from ``rst_n`` into
+its synchronizer is bounded by the constraint that already bounds every path
+from ``rst_n``. The ``[frozen]`` table compares the ECO's final database with
+1.0's (ports, pins, pin order, outline, placement and the clock tree). It
+excepts the cells that the patch removes, named one by one, and the cells
+that the ECO adds, by their prefix, each with its reason. The new flops are
+the only new sinks of the ``hclk`` tree. Its own targets are derived from the
+synthesized cone once the patch is synthesized, before the first ECO run, and
+stand in the configuration as goals.
 
 ``make signoff`` rebuilds and signs off both levels, 1.0 and the ECO, side by
 side. 1.0's figures must still match its recorded run.

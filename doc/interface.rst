@@ -34,7 +34,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with
      - 1
      -
      - core clock, 1.0 GHz (100 MHz in shift), at any frequency from
-       100 MHz up in functional use
+       100 MHz to 1.0 GHz in functional use
    * - ``hclk``
      - in
      - 1
@@ -45,7 +45,8 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with
      - 1
      -
      - core reset, active low, asserted asynchronously, bounded by a 1.0 ns
-       maximum delay, held low for at least four ``hclk`` cycles
+       maximum delay, held low for at least four ``hclk`` cycles while
+       ``hclk`` runs, also at power-up and after scan
    * - ``ahb_hresetn``
      - in
      - 1
@@ -630,8 +631,10 @@ side also sends the set when the synchronized bit 0 reads 0, which happens
 after a core reset. The core keeps the last set it received as its pending
 copy. A bin uses the pending copy as it was when the bin's start passed setup,
 for the depth test, the blend, the clear values and the resolve base alike. A
-set takes a few tens of nanoseconds to cross, and STATUS does not show its
-progress.
+set is in the pending copy at most 12 ``clk`` cycles plus 8 ``hclk`` cycles
+after the data phase of the write, which is 140 ns with ``clk`` at 100 MHz
+and 32 ns at 1.0 GHz. That bound allows for a set that was already crossing
+and has to finish first. STATUS does not show the progress of a set.
 
 Resets
 ------
@@ -665,9 +668,14 @@ fabric reset, and the AHB master issues no transfer during it.
        before that set is needed. A transfer in the first address phase after
        the reset is taken. A handshake that was in progress is completed, and
        the core receives the set that was being sent. A set written after the
-       reset is sent once that handshake has been acknowledged.
-   * - Both
+       reset is sent once that handshake has ended, that is once its
+       acknowledge has been seen and has fallen again.
+   * - Both, with ``ahb_hresetn`` asserted while ``rst_n`` is low
      - As the core reset, and the core then receives the default set.
+   * - ``ahb_hresetn`` asserted after ``rst_n`` has risen
+     - The fabric side may already have resent its set from before the
+       fabric reset. That handshake is completed, and the core receives that
+       set, as with a fabric reset during a handshake.
 
 Where requests meet
 -------------------

@@ -253,8 +253,10 @@ The environment writes up to three sets, asserts the fabric reset up to twice
 and the core reset up to twice, in any order and at any edge. The fabric reset
 and the core side of the core reset act at the next edge of their clock. The
 fabric side samples ``rst_n`` on ``hclk``, and ``rst_n`` stays low across at
-least ``CORE_RESET_HCLK_EDGES`` of its edges. At power-up both resets are
-asserted.
+least ``CORE_RESET_HCLK_EDGES`` of its edges (four). On the first ``hclk``
+edge after ``rst_n`` changes, the synchronizer's first flop may keep its old
+value, as a metastable flop that resolves late would. At power-up both resets
+are asserted.
 
 The model checks:
 
@@ -291,8 +293,8 @@ off, and the liveness properties stand for it.
    * - ``state_cdc_ack_sync_reset_by_fabric``
      - the acknowledge synchronizer also reset by the fabric reset: the
        invariant fails
-   * - ``state_cdc_core_reset_two_edges``
-     - ``rst_n`` low across only two ``hclk`` edges: the invariant fails
+   * - ``state_cdc_core_reset_three_edges``
+     - ``rst_n`` low across only three ``hclk`` edges: the invariant fails
 
 Release 1.0's shortest counterexample is a fabric reset in the cycle after a
 request rose, with the core's request synchronizer already holding the
@@ -305,11 +307,11 @@ raised the next one, the fabric side drops the new request on the old
 acknowledge, and the core never sees it. The testbench's ``state_crossing``
 run has this sequence as a directed case.
 
-With ``rst_n`` low across only two ``hclk`` edges, a request raised while the
-core is in reset is still up when a fast core is released, and the fabric
-side drops it one edge later, which is the 1.0 fault again. Three edges are
-enough in the model. The interface asks for four ``hclk`` cycles, because the
-first edge may find the synchronizer's first flop metastable.
+With ``rst_n`` low across only three ``hclk`` edges and the first flop
+resolving late, a request raised at the first edge is still up when a fast
+core is released, and the fabric side drops it one edge later, which is the
+1.0 fault again. Four edges are enough, and the interface asks for four
+``hclk`` cycles.
 
 Results
 -------
@@ -357,13 +359,13 @@ threads.
      - 2 s
    * - ``state_cdc``
      - 3 writes, 2 resets of each kind
-     - 52,947
-     - 164,916
+     - 84,939
+     - 273,816
      - below 1 s
    * - ``state_cdc_writes4_resets3``
      - 4 writes, 3 resets of each kind
-     - 186,055
-     - 590,674
+     - 296,311
+     - 976,277
      - below 1 s
    * - ``stall_rob6_queue4_tile2``
      - 6 entries, queue 4, tiles of up to 2 quads

@@ -371,14 +371,16 @@ after a core reset, and a fabric reset leaves the handshake running.
        and the pending copy returns to the defaults. The fabric side then
        sees "core has state" at 0 and sends its whole set again.
 
-``rst_n`` must be held low for at least four ``hclk`` cycles, so that the
-fabric side has dropped the request before the core side is released. A
+``rst_n`` must be held low for at least four ``hclk`` cycles while ``hclk``
+runs, at power-up and after scan too, so that the fabric side has dropped the
+request before the core side is released. A
 shorter pulse can leave a request that rose during the core reset up until
 after the core has been released, and then cut it short. The fabric reset
 has no such limit. The state crossing model (Verification) checks the
-handshake with both resets at any interleaving of the two clocks and finds a
-held word loaded while the core samples it when ``rst_n`` covers only two
-``hclk`` edges.
+handshake with both resets at any interleaving of the two clocks. With the
+first flop of the synchronizer allowed to resolve late, it finds a held word
+loaded while the core samples it when ``rst_n`` covers only three ``hclk``
+edges, and none at four.
 
 Release 1.0 reset the request and the acknowledge synchronizer with the fabric
 reset. A fabric reset in the cycles after a request rose then dropped a
@@ -458,12 +460,15 @@ Clocks, resets and modes
    * - ``ahb_hresetn``
      - ``hclk``
      - active low, released on an ``hclk`` edge as AHB-Lite requires, used
-       directly as the synchronous reset of every ``hclk`` flop
+       directly as the synchronous reset of every ``hclk`` flop but the state
+       handshake's request and acknowledge synchronizer, which follow
+       ``rst_n``, and the ``rst_n`` synchronizer
 
 Apart from the two flops of the reset synchronizer, every flop resets
 synchronously, because ASAP7 has no scan flop with an asynchronous reset.
 Datapath registers have no reset, and every valid, control and state flop has
-one. The fabric flops take ``ahb_hresetn`` directly rather than through a
+one. The two flops of the ``rst_n`` synchronizer on ``hclk`` have none, because
+they only follow ``rst_n``. The fabric flops take ``ahb_hresetn`` directly rather than through a
 synchronizer, so the first address phase after the reset is sampled by logic
 that is already out of reset.
 
@@ -830,14 +835,18 @@ Verification
 The ordering rules of the dispatch, return and drain protocol and of the
 stall pipeline were model-checked in Murphi before ``rop_rob``,
 ``rop_dispatch`` and ``rop_stall`` were written, as described in the protocol
-models document. The self-checking top-level testbench compares every
+models document. The state crossing model checks the handshake of
+``rop_state_cdc`` with both resets at any interleaving of the two clocks, for
+release 1.1 and, failing, for release 1.0. The self-checking top-level testbench compares every
 resolved bin bit for bit with a SystemVerilog reference model. It checks that
 every expected quad is sent once, with the triangles in record order, that
 tags follow allocation order with one entry per bin marker, and that no tag
 is sent again while it is outstanding. In every run it also checks at the
 ports that ``disp_data`` holds while ``disp_ready`` is low and that no new
 quad appears on the second edge after a cycle in which a quad was held at the
-port. The testbench has eleven runs.
+port. The testbench has twelve runs. ``rop_state_cdc`` also carries two
+assertions of its own, that the held word never loads while the core side
+may take it and that the core takes it only while the request is up.
 
 .. list-table::
    :header-rows: 1
@@ -893,6 +902,14 @@ port. The testbench has eleven runs.
        its start passes setup, and a bin cleared to white with a depth clear
        of all ones that reaches the drain at beat 200 of the resolve of a bin
        cleared to black with a depth clear of zero
+   * - ``state_crossing``
+     - ``clk`` at 350 MHz against ``hclk`` at 400 MHz, stepped in mid-run to
+       slower and faster clocks up to 1.0 GHz, with register sets written
+       before and after fabric resets at every phase of a request, core
+       resets of exactly four ``hclk`` cycles alone and overlapping them, and
+       the state crossing model's release 1.0 counterexample as a directed
+       case. Every bin must match one whole set that software wrote, and a
+       bin started after the crossing bound must use the last set written
 
 ``bin_quads_per_kcycle`` is the in-bin rate. It counts the quads of each bin
 that are not discarded, per 1000 cycles, from the bin's first shaded return

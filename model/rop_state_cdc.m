@@ -10,7 +10,7 @@ const
   CORE_RESET_IN_FABRIC: true;
 
   -- rst_n is held low across at least this many hclk edges
-  CORE_RESET_HCLK_EDGES: 3;
+  CORE_RESET_HCLK_EDGES: 4;
 
   -- Mutant switches, all false in the design
   REQ_RESET_BY_FABRIC: false;
@@ -30,6 +30,7 @@ var
   rst: boolean;
   rst_taken: boolean;
   rst_n_low: boolean;
+  rst_n_changed: boolean;
   rst_n_edges: 0..CORE_RESET_HCLK_EDGES;
   rst_meta: boolean;
   rst_seen: boolean;
@@ -76,7 +77,7 @@ begin
   return !rst & req_seen & !ack;
 end;
 
-procedure fabric_edge(write: boolean);
+procedure fabric_edge(write: boolean; late: boolean);
 var
   send: boolean;
 begin
@@ -129,7 +130,11 @@ begin
     has_state_sync := state_valid;
   end;
   rst_seen := rst_meta;
-  rst_meta := rst_n_low;
+  -- The first flop may resolve to its old value on the first edge after rst_n changed
+  if !late then
+    rst_meta := rst_n_low;
+  end;
+  rst_n_changed := false;
   if rst_n_low & rst_n_edges < CORE_RESET_HCLK_EDGES then
     rst_n_edges := rst_n_edges + 1;
   end;
@@ -164,6 +169,7 @@ begin
   rst := true;
   rst_taken := false;
   rst_n_low := true;
+  rst_n_changed := true;
   rst_n_edges := 0;
   rst_meta := false;
   rst_seen := false;
@@ -190,11 +196,15 @@ end;
 
 -- Clocks
 rule "hclk edge"
-  true ==> fabric_edge(false);
+  true ==> fabric_edge(false, false);
 end;
 
 rule "hclk edge with a register write"
-  !hrst & writes < WRITES ==> fabric_edge(true);
+  !hrst & writes < WRITES ==> fabric_edge(true, false);
+end;
+
+rule "hclk edge, rst_n synchronizer resolving late"
+  rst_n_changed ==> fabric_edge(false, true);
 end;
 
 rule "clk edge"
@@ -221,6 +231,7 @@ end;
 rule "core reset asserted"
   !rst_n_low & core_resets < CORE_RESETS ==>
   rst_n_low := true;
+  rst_n_changed := true;
   rst_n_edges := 0;
   rst := true;
   rst_taken := false;
@@ -232,6 +243,7 @@ end;
 rule "rst_n released"
   rst_n_low & rst_taken & rst_n_edges = CORE_RESET_HCLK_EDGES ==>
   rst_n_low := false;
+  rst_n_changed := true;
 end;
 
 rule "core side released"

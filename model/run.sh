@@ -119,7 +119,7 @@ run state_cdc_release_1_0_lost_set rop_state_cdc.m "the last set written reaches
 # State crossing model, mutants
 run state_cdc_req_reset_by_fabric rop_state_cdc.m "held word loaded while the core may sample it" REQ_RESET_BY_FABRIC=true --deadlock-detection=off
 run state_cdc_ack_sync_reset_by_fabric rop_state_cdc.m "held word loaded while the core may sample it" ACK_SYNC_RESET_BY_FABRIC=true --deadlock-detection=off
-run state_cdc_core_reset_two_edges rop_state_cdc.m "held word loaded while the core may sample it" CORE_RESET_HCLK_EDGES=2 --deadlock-detection=off
+run state_cdc_core_reset_three_edges rop_state_cdc.m "held word loaded while the core may sample it" CORE_RESET_HCLK_EDGES=3 --deadlock-detection=off
 
 # Larger state crossing model
 run state_cdc_writes4_resets3 rop_state_cdc.m pass WRITES=4 FABRIC_RESETS=3 CORE_RESETS=3 --deadlock-detection=off
