@@ -68,12 +68,16 @@ Clocks
 ------
 
 ``clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, asynchronous to each other.
-``clk`` must be faster than ``hclk``, as it is at 1.0 ns against 2.5 ns. A
-fabric reset can cut a state request short, and the core must have answered
-or missed that request before the fabric side raises the next one. The fabric
-side waits a few ``hclk`` cycles after its reset, which covers the core's
-answer only while ``clk`` is the faster clock. In the shift mode both clocks run
-at 100 MHz with ``scan_en`` at 1. No port is on a divided clock.
+From release 1.1 on, ``clk`` may run at any frequency from 100 MHz to 1.0 GHz
+against ``hclk`` at 400 MHz, faster or slower, and may change frequency while
+the block runs (a DVFS step), provided each change keeps clean edges. The
+state crossing does not depend on the ratio of the two clocks, and only the
+time a register set takes to cross grows as ``clk`` slows (at most 12 ``clk``
+cycles plus 8 ``hclk`` cycles, 140 ns at 100 MHz). The block is timed at
+1.0 GHz, so a slower ``clk`` only adds margin. Release 1.0 required ``clk`` to be
+faster than ``hclk``, because a fabric reset could cut a state request short.
+In the shift mode both clocks run at 100 MHz with ``scan_en`` at 1. No port is
+on a divided clock.
 
 Each clock enters on its own pin and drives its own tree inside the block.
 The top delivers ``clk`` and ``hclk`` to those pins and balances its own tree
@@ -84,7 +88,12 @@ Resets
 
 ``rst_n`` is the core reset. It is asserted asynchronously, and the block
 releases it on ``clk`` through its own two-flop synchronizer, so the top needs
-no synchronizer of its own. Its wire is bounded by a maximum delay of one core
+no synchronizer of its own. From release 1.1 on it also resets the fabric side
+of the state handshake through a second synchronizer on ``hclk``, so the top
+must hold ``rst_n`` low for at least four ``hclk`` cycles while ``hclk`` runs,
+at power-up and after scan too. A shorter pulse, or one while ``hclk`` is
+stopped, can let the core take a state set that was cut short, or at power-up
+an undefined one. Its wire is bounded by a maximum delay of one core
 period and has no hold check. ``ahb_hresetn`` is the fabric reset. It is
 synchronous to ``hclk``, so the top releases it on an ``hclk`` edge, as AHB-Lite
 requires, and it has the 1.25 ns budget of the other AHB inputs. The two

@@ -3,6 +3,7 @@
 module limmat_rop_xcheck_tb;
 
   localparam int RESET_CYCLES = 10;
+  localparam int CORE_RESET_HCLK_CYCLES = 4;
   localparam int IDLE_CYCLES = 60;
   localparam int RECORD_WAIT = 2000;
   localparam int RESOLVE_WAIT = 3000;
@@ -204,14 +205,15 @@ module limmat_rop_xcheck_tb;
   initial begin
     int waited;
 
-    // Both resets, checked from the third core edge on
+    // Both resets, checked from the third core edge on. rst_n is held for the four hclk cycles
+    // that the interface asks for and released first, the fabric reset some cycles later.
     repeat (3) @(posedge clk);
     checking = 1;
+    #(CORE_RESET_HCLK_CYCLES * 2.5 - $realtime);
+    rst_n = 1;
     repeat (RESET_CYCLES) @(posedge hclk);
     @(negedge hclk);
     ahb_hresetn = 1;
-    @(negedge clk);
-    rst_n = 1;
     repeat (IDLE_CYCLES) @(posedge clk);
 
     // One register write, then a cleared bin with no triangle, which resolves over AXI
