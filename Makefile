@@ -382,3 +382,5 @@ test-check-views: $(BUILD)/views.stamp
 
 views: check-views
 .PHONY: views check-views test-check-views
+
+include eco/eco.mk
