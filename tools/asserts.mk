@@ -36,3 +36,26 @@ test-asserts:
 	else echo "test-asserts FAIL: exit $$status, without the failure of a_port_stable alone"; exit 1; fi
 
 .PHONY: asserts test-asserts
+
+# The ECO's twelve runs on its patched copy, with the RTL's assertions on, and a copy with release 1.0's
+# crossing put back, whose state_crossing run must fail on one of the crossing's own assertions
+eco-asserts: $(ECO_BUILD)/src.stamp
+	@poppy --version | grep -q '^$(SIM_VERSION) ' || { echo "eco-asserts: the simulator is not $(SIM_VERSION)"; exit 1; }
+	@$(ASSERTS_RUN) --design design_$(ECO_NAME).json --out $(ECO_BUILD)/asserts/runs
+
+ECO_ASSERTS_CASE := tests/faults/$(ECO_NAME)_crossing_1_0.patch
+ECO_ASSERTS_CASE_DIR = $(ECO_BUILD)/asserts/case
+
+test-eco-asserts: $(ECO_BUILD)/src.stamp
+	@rm -rf $(ECO_ASSERTS_CASE_DIR) && mkdir -p $(ECO_ASSERTS_CASE_DIR)/$(ECO_BUILD)
+	@cp -r $(ECO_SRC) $(ECO_ASSERTS_CASE_DIR)/$(ECO_BUILD)/
+	@patch -s -p1 --no-backup-if-mismatch -d $(ECO_ASSERTS_CASE_DIR) < $(ECO_ASSERTS_CASE)
+	@$(ASSERTS_RUN) --design design_$(ECO_NAME).json --root $(ECO_ASSERTS_CASE_DIR) --run test=state_crossing \
+	  --out $(ECO_ASSERTS_CASE_DIR)/runs > $(ECO_ASSERTS_CASE_DIR)/summary.log 2>&1; status=$$?; \
+	cat $(ECO_ASSERTS_CASE_DIR)/summary.log; \
+	if [ $$status -eq 1 ] && grep -q -E '^  assertion .*u_state_cdc\.a_(load_while_sampled|capture_while_requested) failed' \
+	  $(ECO_ASSERTS_CASE_DIR)/summary.log; then \
+	  echo "test-eco-asserts pass: $(ECO_ASSERTS_CASE) fails on the crossing's assertions"; \
+	else echo "test-eco-asserts FAIL: exit $$status, without a failure of the crossing's assertions"; exit 1; fi
+
+.PHONY: eco-asserts test-eco-asserts

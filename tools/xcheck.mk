@@ -1,6 +1,6 @@
 # Four-state simulation: unknown control outputs after reset, and the top-level testbench
 
-XCHECK_DIR := build/xcheck
+XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_TOP := limmat_rop_xcheck_tb
 XCHECK_BENCH := tests/xcheck/$(XCHECK_TOP).sv
 XCHECK_CASE := tests/cases/xcheck_unreset_wlast.patch
