@@ -155,11 +155,16 @@ SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff-run scan-shift check-final-floorplan check-clocks final-cells xcheck-final
 
 # The layout is built once, and every step then judges that same layout, even where a source
-# changes meanwhile.
-PINNED_LAYOUT = -o $(BUILD)/synth.v.sha -o $(BUILD)/15_final.odb.sha -o $(BUILD)/15_final.gds
+# changes meanwhile. An ECO level runs the same steps on its own final stage.
+FINAL_STAGE ?= 15_final
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_VARS ?=
+LEVEL_LIMITS ?= signoff/$(TOP).limits.toml
+FLOORPLAN_REPORTS ?= $(REPORTS_DIR)
+PINNED_LAYOUT = -o $(BUILD)/synth.v.sha -o $(BUILD)/$(FINAL_STAGE).odb.sha -o $(BUILD)/$(FINAL_STAGE).gds
 
-signoff:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds || { echo "signoff: no GDS to judge"; exit 1; }
+# One level's sign-off on a layout that is already built
+signoff-level:
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; start=$$(date +%s); \
@@ -171,35 +176,78 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Release: the full sign-off and the own checks, then the sign-off command's release bars on the same
-# layout, then the hand-off views with their check and its test, each step run even when one before it
-# failed, with a count at the end
-RELEASE_OUT ?= build/signoff_release
-RELEASE_STEPS := signoff signoff-release views test-check-views
+# The ECO level: its own build folder, final stage, configuration and limits, the patched RTL, and the
+# release's floorplan report, since the ECO keeps the release's floorplan. SIGNOFF_ARGS goes to the
+# release's level and ECO_SIGNOFF_ARGS to the ECO's, so that the two never write the record at once.
+ECO_SIGNOFF_OUT ?= build/signoff_$(ECO_NAME)
+ECO_RELEASE_OUT ?= build/signoff_release_$(ECO_NAME)
+ECO_SIGNOFF_ARGS ?=
+ECO_LEVEL = BUILD=$(ECO_BUILD) FINAL_STAGE=e4_final SIGNOFF_CONFIG=signoff/$(TOP)_$(ECO_NAME).toml \
+  SIGNOFF_VARS='-D release=$(BUILD)' SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) RELEASE_OUT=$(ECO_RELEASE_OUT) \
+  SIGNOFF_ARGS='$(ECO_SIGNOFF_ARGS)' LEVEL_LIMITS=$(ECO_LIMITS) FLOORPLAN_REPORTS=$(REPORTS_DIR) \
+  RTL_FILES="$$({ echo $(ECO_SRC)/rtl/rop_pkg.sv; ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | grep -v -x $(ECO_SRC)/rtl/rop_pkg.sv; } | tr '\n' ' ')"
 
+# Both levels: the release's layout, then the ECO on it, then the two sign-offs side by side with
+# NUM_CORES threads each, each with its own log and verdict
+SIGNOFF_LEVEL_LOG = $(1)/signoff_level.log
+
+signoff:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds || { echo "signoff: no GDS of $(TOP) to judge"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco || { echo "signoff: no ECO layout to judge"; exit 1; }
+	@echo "== signoff of $(TOP) and $(TOP)_$(ECO_NAME) side by side, $(NUM_CORES) threads each"
+	@rm -f $(BUILD)/signoff_level.status $(ECO_BUILD)/signoff_level.status; \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-level > $(call SIGNOFF_LEVEL_LOG,$(BUILD)) 2>&1; \
+	  echo $$? > $(BUILD)/signoff_level.status; } & \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL) signoff-level \
+	  > $(call SIGNOFF_LEVEL_LOG,$(ECO_BUILD)) 2>&1; echo $$? > $(ECO_BUILD)/signoff_level.status; } & \
+	wait; \
+	failed=0; \
+	for level in $(BUILD) $(ECO_BUILD); do \
+	  echo "== level $$level"; grep -E '^(== |SIGNOFF |failed:|[0-9]+ passed)' $$level/signoff_level.log; \
+	  [ "$$(cat $$level/signoff_level.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of 2 levels failed"; \
+	[ $$failed -eq 0 ]
+
+# Release: the full sign-off of both levels, then, on the ECO's layout, the sign-off command's release
+# bars beside the hand-off views with their check and its test, each step run even when one before it
+# failed, with a count at the end
 release:
 	@passed=0; failed=0; failures=""; \
-	for step in $(RELEASE_STEPS); do \
-	  echo "== release $$step"; start=$$(date +%s); \
-	  if [ $$step = signoff ]; then pin=""; else pin="$(PINNED_LAYOUT)"; fi; \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$pin $$step; then passed=$$((passed + 1)); result=pass; \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAIL; fi; \
-	  echo "== release $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	echo "== release signoff"; start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff; then passed=$$((passed + 1)); result=pass; \
+	else failed=$$((failed + 1)); failures="$$failures signoff"; result=FAIL; fi; \
+	echo "== release signoff $$result in $$(( $$(date +%s) - start )) s"; \
+	echo "== release signoff-release and views of $(TOP)_$(ECO_NAME), side by side"; start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL) $(PINNED_LAYOUT_ECO) signoff-release \
+	  > $(ECO_BUILD)/release_signoff.log 2>&1; echo $$? > $(ECO_BUILD)/release_signoff.status; } & \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL) $(PINNED_LAYOUT_ECO) views test-check-views \
+	  > $(ECO_BUILD)/release_views.log 2>&1; echo $$? > $(ECO_BUILD)/release_views.status; } & \
+	wait; \
+	tail -3 $(ECO_BUILD)/release_signoff.log; grep -E '^(check|note|views)' $(ECO_BUILD)/release_views.log | tail -20; \
+	for step in release_signoff release_views; do \
+	  if [ "$$(cat $(ECO_BUILD)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
+	echo "== release signoff-release and views in $$(( $$(date +%s) - start )) s"; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "release: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff-release: $(BUILD)/15_final.gds $(BUILD)/synth.v.sha
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(NUM_CORES) --release --out $(RELEASE_OUT)
+PINNED_LAYOUT_ECO = -o $(ECO_BUILD)/synth.v.sha -o $(ECO_BUILD)/e4_final.odb.sha -o $(ECO_BUILD)/e4_final.gds
 
-signoff-run: $(BUILD)/15_final.gds $(BUILD)/synth.v.sha
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+RELEASE_OUT ?= build/signoff_release
+
+signoff-release: $(BUILD)/$(FINAL_STAGE).gds $(BUILD)/synth.v.sha
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_VARS) -j $(NUM_CORES) --release --out $(RELEASE_OUT)
+
+signoff-run: $(BUILD)/$(FINAL_STAGE).gds $(BUILD)/synth.v.sha
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_VARS) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Scan shift through every chain of the final netlist, and its own test on a netlist with one chain
 # whose second flop never shifts
-scan-shift: $(BUILD)/15_final.odb.sha
-	$(PYTHON_EXE) scripts/scan_shift.py $(BUILD)/15_final.v --work $(BUILD)/scan_shift $(SLOW_LIB_FILES) \
+scan-shift: $(BUILD)/$(FINAL_STAGE).odb.sha
+	$(PYTHON_EXE) scripts/scan_shift.py $(BUILD)/$(FINAL_STAGE).v --work $(BUILD)/scan_shift $(SLOW_LIB_FILES) \
 	  > $(LOG_DIR)/scan_shift.log 2>&1; status=$$?; grep -E '^(chain|FAULT|MISMATCH|checked|SCAN)' $(LOG_DIR)/scan_shift.log; exit $$status
 
 test-scan-shift:
@@ -214,13 +262,14 @@ test-scan-shift:
 
 # Utilization over the L, floorplan and chains on the final database, and the utilization check's own
 # tests on floorplan reports whose starting utilization is over the target, and at the earlier side
-check-final-floorplan: $(BUILD)/15_final.odb.sha
-	@CHECK_DB=$(BUILD)/15_final.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(LOG_DIR)/check_final_floorplan.log 2>&1; \
+check-final-floorplan: $(BUILD)/$(FINAL_STAGE).odb.sha
+	@CHECK_DB=$(BUILD)/$(FINAL_STAGE).odb REPORTS_DIR=$(FLOORPLAN_REPORTS) $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(LOG_DIR)/check_final_floorplan.log 2>&1; \
 	  status=$$?; sed -n '/^check /,$$p' $(LOG_DIR)/check_final_floorplan.log; exit $$status
 
 # A case's floorplan report stands in for the flow's, and the check must fail with the message given.
 define utilization_case
-CHECK_DB=$(BUILD)/15_final.odb REPORTS_DIR=tests/cases/$(1) $(PNR_RUN) scripts/check_floorplan.tcl \
+CHECK_DB=$(BUILD)/$(FINAL_STAGE).odb REPORTS_DIR=tests/cases/$(1) $(PNR_RUN) scripts/check_floorplan.tcl \
   > $(LOG_DIR)/check_utilization_$(1).log 2>&1; status=$$?; \
 if [ $$status -eq 1 ] && grep -q '^check utilization FAIL.*$(2)' $(LOG_DIR)/check_utilization_$(1).log; then \
   echo "utilization check on tests/cases/$(1): fails as it should"; \
@@ -228,7 +277,7 @@ else echo "utilization check on tests/cases/$(1): exit $$status, without the uti
   sed -n '/^check /,$$p' $(LOG_DIR)/check_utilization_$(1).log; failed=1; fi
 endef
 
-test-check-utilization: $(BUILD)/15_final.odb.sha
+test-check-utilization: $(BUILD)/$(FINAL_STAGE).odb.sha
 	@failed=0; \
 	$(call utilization_case,over_utilized,starting utilization 58.00% is not 52%); \
 	$(call utilization_case,old_side,starting utilization 48.36% is not 52%.*a side of 153.36 um would still hold); \
@@ -236,12 +285,12 @@ test-check-utilization: $(BUILD)/15_final.odb.sha
 
 # Clock skew and insertion delay per clock at both corners, and the check's own test on a layout whose
 # clock root buffer was moved to the far corner of the die
-check-clocks: $(BUILD)/15_final.odb.sha
-	@CHECK_DB=$(BUILD)/15_final.odb $(PNR_RUN) scripts/check_clocks.tcl > $(LOG_DIR)/check_clocks.log 2>&1; \
+check-clocks: $(BUILD)/$(FINAL_STAGE).odb.sha
+	@CHECK_DB=$(BUILD)/$(FINAL_STAGE).odb $(PNR_RUN) scripts/check_clocks.tcl > $(LOG_DIR)/check_clocks.log 2>&1; \
 	  status=$$?; grep '^check ' $(LOG_DIR)/check_clocks.log; exit $$status
 
-test-check-clocks: $(BUILD)/15_final.odb.sha
-	@CHECK_DB=$(BUILD)/15_final.odb CHECK_UPDATE=tests/cases/clock_root_far.def $(PNR_RUN) scripts/check_clocks.tcl \
+test-check-clocks: $(BUILD)/$(FINAL_STAGE).odb.sha
+	@CHECK_DB=$(BUILD)/$(FINAL_STAGE).odb CHECK_UPDATE=tests/cases/clock_root_far.def $(PNR_RUN) scripts/check_clocks.tcl \
 	  > $(LOG_DIR)/check_clocks_test.log 2>&1; status=$$?; \
 	if [ $$status -eq 1 ] && grep -q '^check clock_clk_slow FAIL.*insertion' $(LOG_DIR)/check_clocks_test.log; then \
 	  echo "clock check on tests/cases/clock_root_far.def: fails on the insertion delay of clk, as it should"; \
@@ -249,10 +298,10 @@ test-check-clocks: $(BUILD)/15_final.odb.sha
 	  grep '^check \|rror' $(LOG_DIR)/check_clocks_test.log; exit 1; fi
 
 # SLVT share and cell rules on the final netlist (the rules' own test is test-netlist-report)
-final-cells: $(BUILD)/15_final.odb.sha
-	python3 scripts/netlist_report.py $(BUILD)/15_final.v --top $(TOP) --package rtl/rop_pkg.sv \
-	  --limits signoff/$(TOP).limits.toml --report $(REPORTS_DIR)/15_cells.txt
-	@grep -E '^(cells|slvt|lvt|rvt)' $(REPORTS_DIR)/15_cells.txt
+final-cells: $(BUILD)/$(FINAL_STAGE).odb.sha
+	python3 scripts/netlist_report.py $(BUILD)/$(FINAL_STAGE).v --top $(TOP) --package rtl/rop_pkg.sv \
+	  --limits $(LEVEL_LIMITS) --report $(REPORTS_DIR)/final_cells.txt
+	@grep -E '^(cells|slvt|lvt|rvt)' $(REPORTS_DIR)/final_cells.txt
 
 # Four-state check after reset: the hook runs XCHECK_RUN, here on the RTL and the final netlist, and
 # fails while XCHECK_RUN is empty.
@@ -260,14 +309,14 @@ xcheck:
 	@if [ -z '$(XCHECK_RUN)' ]; then echo "xcheck: the four-state check after reset is not in place"; exit 1; fi
 	$(XCHECK_RUN)
 
-xcheck-final: $(BUILD)/15_final.odb.sha
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck NETLIST=$(BUILD)/15_final.v
+xcheck-final: $(BUILD)/$(FINAL_STAGE).odb.sha
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck NETLIST=$(BUILD)/$(FINAL_STAGE).v
 
 # Picture of the final layout for the README, from the final DEF: runs/layout_$(RUN).png, committed with
 # this generator and named after the layout run that it shows (make layout-picture RUN=r9)
-layout-picture: $(BUILD)/15_final.odb.sha scripts/layout_picture.py
+layout-picture: $(BUILD)/$(FINAL_STAGE).odb.sha scripts/layout_picture.py
 	$(if $(RUN),,$(error layout-picture needs RUN, the name of the layout run, such as RUN=r9))
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/15_final.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$(FINAL_STAGE).def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --run $(RUN) --output runs/layout_$(RUN).png --width 1600
 
 # Tests of the sign-off scripts, each on its bad input
@@ -316,7 +365,7 @@ TIMING_RISKS_LOG = $(SIGNOFF_OUT)/timing_risks.log
 
 timing-excerpt:
 	@test -f $(SIGNOFF_OUT)/report.json || { echo "timing-excerpt: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
-	@RISK_SIGNOFF=$(SIGNOFF_OUT) RISK_NETLIST=$(BUILD)/15_final.v RISK_LIBS="$(SLOW_CORNER_LIB_FILES)" \
+	@RISK_SIGNOFF=$(SIGNOFF_OUT) RISK_NETLIST=$(BUILD)/$(FINAL_STAGE).v RISK_LIBS="$(SLOW_CORNER_LIB_FILES)" \
 	  RISK_SDC=$(FUNC_SDC) $(PNR_RUN) scripts/timing_risks.tcl > $(TIMING_RISKS_LOG) 2>&1 \
 	  || { grep -E '^risk ERROR|^Error' $(TIMING_RISKS_LOG) || tail -20 $(TIMING_RISKS_LOG); exit 1; }
 	@python3 scripts/timing_excerpt.py $(SIGNOFF_OUT) --risks $(TIMING_RISKS_LOG)
@@ -352,16 +401,16 @@ echo "views: $(1) $(3)"; VIEW_STEP=$(1) $(2) $(PNR_RUN) flow/views.tcl > $(LOG_D
   || { tail -20 $(LOG_DIR)/views_$(3).log; exit 1; }
 endef
 
-$(BUILD)/views.stamp: $(BUILD)/15_final.odb.sha $(BUILD)/15_final.gds $(call hash,$(VIEW_INPUTS))
+$(BUILD)/views.stamp: $(BUILD)/$(FINAL_STAGE).odb.sha $(BUILD)/$(FINAL_STAGE).gds $(call hash,$(VIEW_INPUTS))
 	@rm -rf $(VIEWS) $(BUILD)/views_work && mkdir -p $(VIEWS) $(BUILD)/views_work $(LOG_DIR)
 	@$(foreach mode,$(VIEW_MODES),$(call view_step,constraints,VIEW_MODE=$(mode),$(mode));)
 	@$(foreach corner,$(VIEW_CORNERS),$(call view_step,model,VIEW_CORNER=$(corner) VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))",$(corner));)
 	@$(call view_step,abstract,,abstract)
-	python3 scripts/views_lef.py $(BUILD)/views_work/$(TOP)_box.lef --def $(BUILD)/15_final.def -o $(VIEWS)/$(TOP).lef
-	cp $(BUILD)/15_final.gds $(VIEWS)/$(TOP).gds
-	cp $(BUILD)/15_final.def $(VIEWS)/$(TOP).def
-	cp $(BUILD)/15_final.v $(VIEWS)/$(TOP).v
-	cp $(BUILD)/15_final.spef $(VIEWS)/$(TOP).spef
+	python3 scripts/views_lef.py $(BUILD)/views_work/$(TOP)_box.lef --def $(BUILD)/$(FINAL_STAGE).def -o $(VIEWS)/$(TOP).lef
+	cp $(BUILD)/$(FINAL_STAGE).gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/$(FINAL_STAGE).def $(VIEWS)/$(TOP).def
+	cp $(BUILD)/$(FINAL_STAGE).v $(VIEWS)/$(TOP).v
+	cp $(BUILD)/$(FINAL_STAGE).spef $(VIEWS)/$(TOP).spef
 	@if grep -n -E '/opt/|(^|[;[:space:]])source[[:space:]]' $(VIEWS)/*.sdc; then \
 	  echo "views: the constraints above still read files of this installation"; exit 1; fi
 	@touch $@

@@ -159,3 +159,10 @@ eco-scan-shift: $(ECO_BUILD)/e4_final.odb.sha
 	  > $(ECO_LOGS)/scan_shift.log 2>&1; status=$$?; grep -E '^(chain|FAULT|MISMATCH|checked|SCAN)' $(ECO_LOGS)/scan_shift.log; exit $$status
 
 .PHONY: eco eco-src eco-synth eco-cones eco-place eco-route eco-scan-shift test-eco-check
+
+# The patched copy's bench, coverage and mutants through sign-off, for CI
+eco-bench: $(ECO_BUILD)/src.stamp
+	signoff run signoff/$(TOP)_$(ECO_NAME).toml -D build=$(ECO_BUILD) --only lock,design,bench,coverage,mutants \
+	  --out $(ECO_BUILD)/signoff_bench
+
+.PHONY: eco-bench

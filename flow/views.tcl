@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 
-read_db [stage_file 15_final]
+# The final stage is 15_final, or the last stage of an ECO
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "15_final"}]
+read_db [stage_file $final_stage]
 set views [file join $::env(RESULTS_DIR) views]
 file mkdir $views
 set step $::env(VIEW_STEP)
@@ -39,7 +41,7 @@ if {$step eq "constraints"} {
   set ::clock_tree_built 1
   read_constraints $sdc $::env(CORNERS)
   set_propagated_clock [all_clocks]
-  read_spef [stage_file 15_final spef]
+  read_spef [stage_file $::final_stage spef]
 
   set references {}
   foreach clock [all_clocks] {
@@ -75,7 +77,7 @@ if {$step eq "model"} {
   read_sdc [file join $views $::env(DESIGN_NAME)_func.sdc]
   source $::env(SET_RC_TCL)
   set_propagated_clock [all_clocks]
-  read_spef [stage_file 15_final spef]
+  read_spef [stage_file $::final_stage spef]
 
   # The sign-off timer takes each input of a gate on its own, and the model has to agree with it.
   tool_options timing_model_setup
