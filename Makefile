@@ -127,11 +127,12 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 # CI: the bench, the flow through placement, equivalence, early sign-off, the floorplan check, the flow
-# on to the GDS and the tests of the own checks, each run even when one before it failed, with a count
-# at the end
+# on to the GDS and the tests of the own checks, then the ECO's bench with its coverage and mutants, its
+# assertion runs and their test, and the ECO on the GDS with its endpoint check and that check's test,
+# each run even when one before it failed, with a count at the end
 CI_STEPS := tool-versions bench xcheck test-xcheck place equiv early check-floorplan test-check-floorplan test-flow-checks \
   test-netlist-report gds test-scan-shift test-check-utilization test-check-clocks asserts test-asserts \
-  test-congestion-map test-timing-excerpt
+  test-congestion-map test-timing-excerpt eco-bench eco-asserts test-eco-asserts eco test-eco-check
 
 flow-ci: place equiv early check-floorplan test-check-floorplan test-flow-checks test-netlist-report
 

@@ -160,6 +160,14 @@ eco-scan-shift: $(ECO_BUILD)/e4_final.odb.sha
 
 .PHONY: eco eco-src eco-synth eco-cones eco-place eco-route eco-scan-shift test-eco-check
 
+# Picture of the ECO's layout with its new cells ringed: runs/layout_$(RUN).png (make eco-picture RUN=r10)
+eco-picture: $(ECO_BUILD)/e4_final.odb.sha scripts/layout_picture.py
+	$(if $(RUN),,$(error eco-picture needs RUN, the name of the layout run, such as RUN=r10))
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_BUILD)/e4_final.def --start $(BUILD)/15_final.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --run $(RUN) --output runs/layout_$(RUN).png --width 1600
+
+.PHONY: eco-picture
+
 # The patched copy's bench, coverage and mutants through sign-off, for CI
 eco-bench: $(ECO_BUILD)/src.stamp
 	signoff run signoff/$(TOP)_$(ECO_NAME).toml -D build=$(ECO_BUILD) --only lock,design,bench,coverage,mutants \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of the final layout from its DEF: outline, macros, cells by unit and pins by interface."""
+"""Picture of the final layout from its DEF: outline, macros, cells by unit and pins by interface, and for an
+ECO the cells that it added, against the DEF that it started from."""
 
 import argparse
 import re
@@ -38,6 +39,8 @@ NEUTRAL = [
     ("taps, fill, decap", 0xE6E6E6),
     ("not assigned", 0xC8C8C8),
 ]
+ECO_LEGEND = "ECO cells, ringed"
+ECO_COLOUR = 0xFF0000
 PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER_MASTER = re.compile(r"^(BUF|INV|HB)")
 CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clkload|macro_clkbuf)")
@@ -240,6 +243,7 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--start", help="DEF that an ECO started from; the cells it added are ringed")
     args = parser.parse_args()
 
     sizes = read_lef_macros(args.lef)
@@ -262,7 +266,9 @@ def main():
     size = frame.width() // 75
     row = 8 * size // 5
     legend_top = frame.bottom - 3 * row
-    view_box = db.Box(frame.left - 2 * size, legend_top - 13 * row, frame.right + 2 * size, frame.top + 3 * row)
+    caption_lines = 4 if args.start else 3
+    view_box = db.Box(frame.left - 2 * size, legend_top - (10 + caption_lines) * row, frame.right + 2 * size,
+                      frame.top + 3 * row)
     bold = max(1, view_box.width() // args.width)
     styles = []
 
@@ -278,8 +284,9 @@ def main():
     macro_shapes = {unit: layer(pale(colours.get(unit, 0xFFFFFF)), frame_width=2, frame_colour=0x000000)
                     for unit in macro_units}
     pin_shapes = {name: layer(colour) for _, name, colour in INTERFACES}
+    eco_shapes = layer(ECO_COLOUR, frame_width=3, frame_colour=ECO_COLOUR, pattern=1)
     outline_shapes = layer(0x000000, pattern=1, frame_width=2)
-    swatches = {colour: layer(colour) for colour in set(colours.values()) | {c for *_, c in INTERFACES}}
+    swatches = {colour: layer(colour) for colour in set(colours.values()) | {c for *_, c in INTERFACES} | {ECO_COLOUR}}
     texts = layer(0x000000)
 
     # Outline and notch
@@ -309,6 +316,19 @@ def main():
             cell_shapes[cell_class].insert(box)
             count[cell_class] += 1
 
+    # Cells that an ECO added, each ringed, because one cell is below a pixel at this scale
+    eco_cells = []
+    if args.start:
+        started = {name for name, *_ in read_def(args.start)["components"]}
+        eco_cells = [(name, x, y) for name, master, x, y, _ in design["components"]
+                     if name not in started and not PHYSICAL_MASTER.match(master)]
+        if not eco_cells:
+            raise SystemExit(f"layout_picture: no cell of {args.def_file} is new against {args.start}")
+        ring = size // 2
+        for name, x, y in eco_cells:
+            eco_shapes.insert(db.Box(x - ring, y - ring, x + ring, y + ring))
+        count[ECO_LEGEND] = len(eco_cells)
+
     # Pins. Clock and reset pins stick out further, so that they show among the buses.
     for name, x, y in design["pins"]:
         interface = next(interface for pattern, interface, _ in INTERFACES if pattern.match(name))
@@ -320,7 +340,8 @@ def main():
     columns = [
         ("Cells by unit", UNITS[:8]),
         ("", UNITS[8:]),
-        ("Other cells", [(None, name, colour) for name, colour in NEUTRAL]),
+        ("Other cells", [(None, name, colour) for name, colour in NEUTRAL]
+         + ([(None, ECO_LEGEND, ECO_COLOUR)] if eco_cells else [])),
         ("Pins by interface", INTERFACES),
     ]
     left = frame.left
@@ -337,6 +358,9 @@ def main():
     caption = [f"limmat_rop, run {args.run}, drawn from {args.def_file.split('/')[-1]} by scripts/layout_picture.py",
                "Cells that synthesis named flat take the unit of most of the cells they connect to.",
                "Pins take the colour of the unit that they serve."]
+    if eco_cells:
+        caption.append(f"Rings mark the {len(eco_cells)} cells that are not in {args.start.split('/')[-1]}, "
+                       "fill aside.")
     for number, line in enumerate(caption):
         label(texts, line, frame.left, legend_top - (10 + number) * row, 4 * size // 5, 0)
 
@@ -361,7 +385,8 @@ def main():
     view.save_image_with_options(args.output, args.width, height, 0, 0, 0, view_box.to_dtype(layout.dbu), False)
     cells = sum(count[name] for name in colours)
     print(f"layout_picture: {args.output} {args.width} x {height}, {cells} cells, {count['macro']} macros, "
-          f"{len(design['pins'])} pins, {count['not assigned']} cells of no unit")
+          f"{len(design['pins'])} pins, {count['not assigned']} cells of no unit"
+          + (f", {len(eco_cells)} ECO cells" if eco_cells else ""))
 
 
 if __name__ == "__main__":
