@@ -170,7 +170,7 @@ synchronizer are left out. In the shift mode both clocks run at 100 MHz and
 ``scan_en`` is held at 1. An inverting chain shifts out the complement of what
 went in.
 
-.. list-table:: Scan chains of layout run r9
+.. list-table:: Scan chains of layout run r10 (release 1.1)
    :header-rows: 1
 
    * - Chains
@@ -187,11 +187,13 @@ went in.
      - yes
    * - 15
      - ``hclk``
-     - 197
+     - 199
      - yes
 
 The lengths and polarity come from the scan shift check on the final netlist
-of layout run r9, and change whenever the layout is built again.
+of layout run r10, the ECO of release 1.1, which put the two flops of the
+``rst_n`` synchronizer into chain 15 (197 flops in release 1.0's run r9). They
+change whenever the layout is built again.
 
 Hand-off views
 --------------

@@ -454,3 +454,10 @@ in every run.
    run raises ``disp_ready`` only while ``disp_valid`` is high, first at
    random and then in every such cycle, from reset on. It hangs under the old
    stall source before the first quad.
+9. Set lost behind a cut request (state crossing model, release 1.0). The
+   ``state_crossing`` run drops ``clk`` to 100 MHz, places a ``clk`` edge
+   1.25 ns into a state request, asserts the fabric reset at the next ``hclk``
+   edge, and writes the resolve base in the first address phase after the
+   reset. The next bin after a quiet period must use the new set. Release
+   1.0's RTL fails it with "bin 3 (set lost behind a cut request, at 100
+   MHz): expected set 3, seen set 2".

@@ -844,7 +844,8 @@ tags follow allocation order with one entry per bin marker, and that no tag
 is sent again while it is outstanding. In every run it also checks at the
 ports that ``disp_data`` holds while ``disp_ready`` is low and that no new
 quad appears on the second edge after a cycle in which a quad was held at the
-port. The testbench has twelve runs. ``rop_state_cdc`` also carries two
+port. The testbench has twelve runs, and it holds every core reset low for
+at least four ``hclk`` cycles, as the interface asks. ``rop_state_cdc`` also carries two
 assertions of its own, that the held word never loads while the core side
 may take it and that the core takes it only while the request is up.
 
@@ -903,13 +904,17 @@ may take it and that the core takes it only while the request is up.
        of all ones that reaches the drain at beat 200 of the resolve of a bin
        cleared to black with a depth clear of zero
    * - ``state_crossing``
-     - ``clk`` at 350 MHz against ``hclk`` at 400 MHz, stepped in mid-run to
-       slower and faster clocks up to 1.0 GHz, with register sets written
-       before and after fabric resets at every phase of a request, core
-       resets of exactly four ``hclk`` cycles alone and overlapping them, and
-       the state crossing model's release 1.0 counterexample as a directed
-       case. Every bin must match one whole set that software wrote, and a
-       bin started after the crossing bound must use the last set written
+     - ``clk`` at 350 MHz against ``hclk`` at 400 MHz, the state crossing
+       model's release 1.0 counterexample as a directed case at 100 MHz,
+       fabric resets 0 to 15 ``hclk`` edges (at 350 MHz) and 0 to 30 edges (at
+       120 MHz, past the acknowledge's fall) after a request rose, with no
+       write, the resolve base or a whole set written after each, ``clk``
+       stepped while a set crosses, core resets alone, inside and around
+       fabric resets, a stretch at 1.0 GHz, and a last set at 350 MHz. A bin
+       drawn at once must match one whole register state that software
+       wrote, and a bin drawn after a quiet period of 40 ``hclk`` and 40 ``clk``
+       cycles, beyond the crossing bound, exactly the set that the core must
+       end with
 
 ``bin_quads_per_kcycle`` is the in-bin rate. It counts the quads of each bin
 that are not discarded, per 1000 cycles, from the bin's first shaded return
