@@ -39,14 +39,14 @@ test-asserts:
 
 # The ECO's twelve runs on its patched copy, with the RTL's assertions on, and a copy with release 1.0's
 # crossing put back, whose state_crossing run must fail on one of the crossing's own assertions
-eco-asserts: $(ECO_BUILD)/src.stamp
+eco-asserts: eco-src
 	@poppy --version | grep -q '^$(SIM_VERSION) ' || { echo "eco-asserts: the simulator is not $(SIM_VERSION)"; exit 1; }
 	@$(ASSERTS_RUN) --design design_$(ECO_NAME).json --out $(ECO_BUILD)/asserts/runs
 
-ECO_ASSERTS_CASE := tests/faults/$(ECO_NAME)_crossing_1_0.patch
+ECO_ASSERTS_CASE = tests/faults/$(ECO_NAME)_crossing_1_0.patch
 ECO_ASSERTS_CASE_DIR = $(ECO_BUILD)/asserts/case
 
-test-eco-asserts: $(ECO_BUILD)/src.stamp
+test-eco-asserts: eco-src
 	@rm -rf $(ECO_ASSERTS_CASE_DIR) && mkdir -p $(ECO_ASSERTS_CASE_DIR)/$(ECO_BUILD)
 	@cp -r $(ECO_SRC) $(ECO_ASSERTS_CASE_DIR)/$(ECO_BUILD)/
 	@patch -s -p1 --no-backup-if-mismatch -d $(ECO_ASSERTS_CASE_DIR) < $(ECO_ASSERTS_CASE)
