@@ -137,3 +137,13 @@ sign-off's cell and macro area (taps aside) for runs that went through sign-off.
      - 0
      - 408, 0 (s/o) / 0
      - 18,958 (s/o)
+   * - r10
+     - layout_r10_eco1
+     - release 1.1: the state crossing ECO on r9, from a clean checkout of a40841c beside r9's level,
+       GDS, full sign-off of both levels: PASS
+     - +55.1 (s/o)
+     - 0
+     - +11.0 (s/o)
+     - not reported (incremental)
+     - 408, 0 (s/o) / 0
+     - 18,958 (s/o)

@@ -17,3 +17,21 @@ limmat_rop,setup_slack_ns,0.055137
 limmat_rop,synth_cells,43331
 limmat_rop,timed_endpoints,47218
 limmat_rop,wire_length_um,412927
+limmat_rop_eco1,bench_bin_quads_per_kcycle,961
+limmat_rop_eco1,bench_blend_lanes,4
+limmat_rop_eco1,bench_cycles,26670
+limmat_rop_eco1,bench_run_quads_per_kcycle,874
+limmat_rop_eco1,cell_area_um2,8284.37
+limmat_rop_eco1,core_area_um2,43624.5
+limmat_rop_eco1,die_area_um2,44104.5
+limmat_rop_eco1,excepted_endpoints,388
+limmat_rop_eco1,exceptions,8
+limmat_rop_eco1,fill_efficiency_pct,96.1
+limmat_rop_eco1,hold_slack_ns,0.010994
+limmat_rop_eco1,max_delays_ns,1
+limmat_rop_eco1,period_ns,1
+limmat_rop_eco1,power_mw,73.7277
+limmat_rop_eco1,setup_slack_ns,0.055137
+limmat_rop_eco1,synth_cells,43286
+limmat_rop_eco1,timed_endpoints,47226
+limmat_rop_eco1,wire_length_um,413069
