@@ -119,3 +119,12 @@ stand in the configuration as goals.
 
 ``make signoff`` rebuilds and signs off both levels, 1.0 and the ECO, side by
 side. 1.0's figures must still match its recorded run.
+
+Outcome
+-------
+
+Layout run r10 carried the plan out (``runs/layout_r10_eco1.rst``). The endpoint comparison found the
+seven changed endpoints and the two new flops that the plan names, the ECO added 11 cells and removed
+7, moved and resized none and rerouted 36 nets, and both levels ended in SIGNOFF PASS from one
+``make signoff`` on a clean checkout, with the ECO's frozen check, its targets and its planted fault
+passing.
