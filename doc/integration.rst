@@ -199,7 +199,9 @@ Hand-off views
 --------------
 
 ``make gds`` builds the layout, and ``make views`` writes the views into
-``build/limmat_rop/views/`` and checks them. ``make check-views`` runs the
+``build/limmat_rop/views/`` and checks them. Release 1.1's views come from the
+ECO's layout: ``make release`` writes them into ``build/limmat_rop_eco1/views/``
+with the same names and checks them the same way. ``make check-views`` runs the
 check alone, and ``make test-check-views`` shows it fail on one broken view
 of each kind.
 
@@ -348,7 +350,11 @@ Limits of the views
 
 The figures above come from the views of layout run r9 (the sources of
 commit 21123fd, side 148.50 um), written and checked by ``make views`` as
-these notes describe it.
+these notes describe it. The views of release 1.1 (layout run r10, written
+and checked by ``make release`` on commit a40841c) passed the same check with
+424 values a corner within 5 ps. Their largest difference is 2.18 ps (SS, late
+clock-to-output of ``ahb_hrdata[31]``), against 2.20 ps for r9. The insertion
+delays in the table above are r9's; those of r10's models were not tabulated.
 
 The SRAM macros have a typical view only, which stands in at every corner
 with twice the derate of the cells, so paths through a macro are estimates at
