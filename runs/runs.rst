@@ -147,3 +147,13 @@ sign-off's cell and macro area (taps aside) for runs that went through sign-off.
      - not reported (incremental)
      - 408, 0 (s/o) / 0
      - 18,958 (s/o)
+   * - release 1.1
+     - release_1_1
+     - r10 again from a clean checkout of a40841c: make signoff of both levels, signoff --release of
+       the ECO, views: PASS
+     - +55.1 (s/o)
+     - 0
+     - +11.0 (s/o)
+     - not reported (incremental)
+     - 408, 0 (s/o) / 0
+     - 18,958 (s/o)

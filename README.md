@@ -8,17 +8,31 @@ cycle at 1.0 GHz. The block is hardened flat on ASAP7, with 54,558 placed cells 
 in an L-shaped outline of 297.0 x 148.5 um whose northeast 148.5 x 74.25 um is left for the texture
 unit.
 
-![Layout of limmat_rop, run r9: macros, cells by unit and pins by interface](runs/layout_r9.png)
+![Layout of limmat_rop release 1.1, run r10: macros, cells by unit, pins by interface, and the ECO's 11 cells ringed](runs/layout_r10.png)
 
-The block is signed off and released as 1.0. The full run of the installed `signoff` command on
-layout run r9 ended in SIGNOFF PASS with nothing pending, and the project's own checks passed on the
-same layout. Release 1.0 built that layout again from a clean checkout of commit 42b768a with
-`make release`: the full sign-off, the sign-off command's release bars and the hand-off views' check
-all passed, with exactly r9's figures (`runs/release_1_0.rst`).
+Release 1.1 is the current release. It fixes the state crossing between the fabric clock and the core
+clock, which in release 1.0 needed `clk` to be faster than `hclk`, as a functional ECO on 1.0's routed
+layout: `clk` may now run anywhere from 100 MHz to 1.0 GHz against `hclk` at 400 MHz, and change
+frequency while the block runs (`runs/layout_r10_eco1.rst`). One `make release` from a clean
+checkout of commit a40841c rebuilt both levels and ended in SIGNOFF PASS on each (release 1.0's with
+29 checks passed and r9's figures, the ECO's with 30 passed, its frozen table, targets and planted
+fault among them), with the project's own checks passing on both layouts; the release bars on the
+ECO's layout (31 passed) and its hand-off views' check passed too (`runs/release_1_1.rst`). Nothing
+is pending in `signoff/pending`.
+
+Release 1.0 (layout run r9, commit 42b768a, `runs/release_1_0.rst`) stays buildable: its RTL,
+testbench and scripts are unchanged, `make` rebuilds its database, and `make signoff` signs it off
+again beside the ECO, with r9's figures.
 
 ## Targets and results
 
-All figures come from layout run r9 (`runs/layout_r9_outline.rst`, recorded in `runs/signoff.csv`),
+Release 1.1's layout, run r10, is r9 with the ECO's 11 cells added and 7 removed, and gave the same
+figures as r9 below but hold +11.0 ps at FF, 54,572 cells in the final netlist (54,568 in r9), 8,284.4
+um2 of cells and 413,069 um of wire; chain 15 holds 199 flops. Those come from the sign-off run of
+the ECO's level in `make release` on commit a40841c (`runs/layout_r10_eco1.rst`, recorded in
+`runs/signoff.csv` as `limmat_rop_eco1`).
+
+All other figures come from layout run r9 (`runs/layout_r9_outline.rst`, recorded in `runs/signoff.csv`),
 made by `make signoff` on the sources of commit 21123fd in a clean checkout with an empty build folder:
 the RTL frozen at commit 7038572 with the two changes after the freeze that `runs/rtl_freeze.rst`
 lists, and the outline of 52%. Release 1.0 reproduced every figure. Slack, power and IR drop rest on
@@ -56,16 +70,30 @@ specification's timing section for what closes each):
 
 ## Closed and open
 
-Closed: the specification and review tables (with the six cases of the second review and the ten
-findings on the floorplan at 148.50 um), the Murphi models of the reorder protocol and the stall
-pipeline, the RTL, the reference model and the eleven-run testbench with 99.9% line and 99.1% branch
-coverage and every drawn mutant caught, the RTL's assertions in all eleven runs, the constraints of
-both modes, the flow from synthesis to GDS at the outline of 52%, the full sign-off with nothing
-pending, and the hand-off views with their check.
+Closed: the specification and review tables (with the six cases of the second review, the ten
+findings on the floorplan at 148.50 um and the six on the 1.1 crossing), the Murphi models of the
+reorder protocol, the stall pipeline and the state crossing, the RTL, the reference model and the
+eleven-run testbench with 99.9% line and 99.1% branch coverage and every drawn mutant caught, the RTL's
+assertions in all eleven runs, the constraints of both modes, the flow from synthesis to GDS at the
+outline of 52%, the full sign-off with nothing pending, and the hand-off views with their check.
+For release 1.1: the crossing patch and the twelfth run (`eco/`), the ECO flow on the released
+layout, the ECO's own sign-off configuration with its frozen table, targets and planted fault, and the
+sign-off of both levels side by side.
 
 Nothing is pending in `signoff/pending`.
 
 Weak points, written down so that they are not mistaken for closed:
+
+- Release 1.1 asks the top to hold `rst_n` low for at least four `hclk` cycles while `hclk` runs, at
+  power-up and after scan too (`doc/integration.rst`).
+- The ECO chooses what to copy by comparing the two synthesized netlists in 2,048 random patterns;
+  the final netlist is then proved by the sign-off's equiv check. A formal run of the equivalence
+  tool on the ECO's netlist ended inconclusive and is not used.
+- Registers whose reset the ECO changed keep their release names, type suffix included.
+- A mix of two register sets can't appear in zero-delay simulation, so the bench sees release 1.0's
+  fault as a lost or stale set; the crossing model's invariant is checked in simulation by an RTL
+  assertion. `state_crossing` accepts any whole register state written during a burst for a bin drawn
+  at once, and has no fabric reset that starts after a core reset while the resend is in flight.
 
 - Hold has 11 ps of margin at FF, on scan links.
 - Dispatch backpressure is a quad held at the port. With the port register empty, `disp_ready` low
@@ -84,10 +112,17 @@ Weak points, written down so that they are not mistaken for closed:
 - The timing models are checked on a sample of 61 ports, and `rst_n` is left out of that comparison
   (`doc/integration.rst`).
 
-## Release 1.0
+## Release 1.1 and release 1.0
 
-The top owner takes these views from `build/limmat_rop/views/`, written by `make views` from the
-routed layout (or by `make release` from a clean checkout, which also signs the layout off first):
+Release 1.1 changes the block's behaviour only in the state crossing, and its ports, pins, outline,
+placement and clock tree are 1.0's (the ECO's frozen check). It adds one requirement for the top: hold
+`rst_n` low for at least four `hclk` cycles while `hclk` runs, and it drops 1.0's rule that `clk` be
+faster than `hclk`. Its views passed the same check as 1.0's, the timing models within 2.18 ps of flat
+timing.
+
+The top owner takes these views from `build/limmat_rop_eco1/views/` for release 1.1, written by
+`make release` from a clean checkout, which signs both levels off first. Release 1.0's views come the
+same way from `build/limmat_rop/views/` with `make views`:
 
 | File | Contents |
 |---|---|
@@ -113,19 +148,25 @@ It runs the testbench with coverage and mutants through the sign-off command, th
 after reset, the flow through placement, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed design and the floorplan check, then the flow on to the GDS, the eleven
 testbench runs in the simulator with the RTL's assertions on, and the tests of the project's own
-scripts, each on its bad input, in about 12 minutes on 4 cores (19 steps from a clean clone with an
-empty HOME).
+scripts, each on its bad input. For release 1.1 it then runs the patched copy's twelve runs with
+coverage and mutants through the sign-off command, the twelve runs with the assertions on, their
+test on release 1.0's crossing, and the ECO on the GDS with its endpoint check and that check's test.
+From a clean clone with an empty HOME it took 18 minutes on 4 cores (24 steps, commit a40841c).
 
-`make signoff` rebuilds the design from a clean checkout to GDS, runs the sign-off command in full
-and then the project's own checks on the same layout: scan shift through every chain, floorplan and
-utilization over the L, clock skew and insertion delay, the cell mix with the SLVT share, and the
-four-state check on the final netlist. It takes a little over an hour on 4 cores. `make views`
-writes the hand-off views into `build/limmat_rop/views/` and checks them (see below). `make release`
-runs `make signoff`, then the sign-off command's release bars on the same layout, then the views with
-their check and the check's test on broken views. `make timing-excerpt` quotes a sign-off run's worst
+`make signoff` rebuilds both levels from a clean checkout: release 1.0's layout to GDS, then the ECO
+on it (`make eco`). It then signs the two off side by side, four threads each: the sign-off command in
+full with `signoff/limmat_rop.toml` and with `signoff/limmat_rop_eco1.toml`, and the project's own
+checks on each level's layout: scan shift through every chain, floorplan and utilization over the L,
+clock skew and insertion delay, the cell mix with the SLVT share, and the four-state check on the
+final netlist. It takes about 80 minutes on 8 cores. `make views` writes the hand-off views of 1.0
+into `build/limmat_rop/views/` and checks them (see above). `make release` runs `make signoff`, then,
+on the ECO's layout, the sign-off command's release bars beside the views with their check and the
+check's test on broken views. `make eco` runs the ECO alone: it applies `eco/rtl.patch` and
+`eco/tb.patch` to a copy under `build/limmat_rop_eco1/src`, synthesizes it, and brings the changed
+cones into 1.0's routed database in four stages, in about 3 minutes (`doc/eco.rst`). `make timing-excerpt` quotes a sign-off run's worst
 paths and times the four timing risks, `make congestion-map` draws the global route's congestion, and
-`make layout-picture RUN=rN` draws the layout by unit. `make model` runs the Murphi models outside CI
-(package `rumur`). The build folder is best a link to a folder under /var/cache.
+`make layout-picture RUN=rN` draws the layout by unit (`make eco-picture RUN=rN` with the ECO's cells
+ringed). `make model` runs the Murphi models outside CI (package `rumur`). The build folder is best a link to a folder under /var/cache.
 
 The design is flat, so the sign-off's flat timing across a hierarchy does not apply.
 
@@ -142,5 +183,6 @@ KLayout and `rumur` are the open tools that the flow and the checks also use.
 - [doc/interface.rst](doc/interface.rst): ports, registers and bit-exact rules
 - [doc/integration.rst](doc/integration.rst): integration notes
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
+- [doc/eco.rst](doc/eco.rst): the release 1.1 ECO plan
 - [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models
 - [runs/runs.rst](runs/runs.rst): the layout runs, with a record of each run that decided something
