@@ -20,9 +20,11 @@ fault among them), with the project's own checks passing on both layouts; the re
 ECO's layout (31 passed) and its hand-off views' check passed too (`runs/release_1_1.rst`). Nothing
 is pending in `signoff/pending`.
 
-Release 1.0 (layout run r9, commit 42b768a, `runs/release_1_0.rst`) stays buildable: its RTL,
-testbench and scripts are unchanged, `make` rebuilds its database, and `make signoff` signs it off
-again beside the ECO, with r9's figures.
+Release 1.0 (layout run r9, commit 42b768a, tag v1.0, `runs/release_1_0.rst`) stays buildable: its
+RTL, testbench and layout stage scripts are unchanged, `make` rebuilds its database, and `make signoff`
+signs it off again beside the ECO, with r9's figures. Only the sign-off orchestration, the views
+script and the four-state check's bench (which now releases `rst_n` after four `hclk` cycles) changed
+around it, and release 1.0 passed with them. Release 1.1 is tag v1.1.
 
 ## Targets and results
 
