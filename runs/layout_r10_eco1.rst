@@ -35,15 +35,15 @@ database (``eco/eco.mk``, ``flow/eco_*.tcl``):
    * - e1 cones
      - 30 s
      - compared the two synthesized netlists at all 23,974 endpoints (register inputs, clock gate
-       enables, macro inputs, outputs) in 2,048 random patterns: 7 changed (req, dirty, both
+       enables, macro inputs, outputs) in 2,048 random patterns: 7 changed (``req``, ``dirty``, both
        flops of the acknowledge synchronizer, the held word's clock gate enable) and 2 new (the
-       rst_n synchronizer). Copied their cones (9 gates, 12 existing nets reused), created the two
-       flops directly as scan flops on the hclk leaf of their neighbours, and removed the 7 gates
+       ``rst_n`` synchronizer). Copied their cones (9 gates, 12 existing nets reused), created the two
+       flops directly as scan flops on the ``hclk`` leaf of their neighbours, and removed the 7 gates
        of the old cones that nothing else read.
    * - e2 place
      - 35 s
      - removed 108 fillers around the new cells, legalized the 11 cells with every start cell locked,
-       and stitched the two flops into chain 15 between two u_regs flops of the nearest link.
+       and stitched the two flops into chain 15 between two ``u_regs`` flops of the nearest link.
        Repair (sizing and buffering only, on the ECO's cells) found nothing to do: setup +40.5 ps and
        hold +14.2 ps in the flow's own timing.
    * - e3 route
@@ -63,8 +63,8 @@ synthesized to 43,286 cells against 43,331 for the release; only the changed con
 Sign-off
 --------
 
-make release on commit a40841c in a clean checkout with an empty build folder (recorded in
-runs/release_1_1.rst) signed both levels off side by side, four threads each:
+``make release`` on commit a40841c in a clean checkout with an empty build folder (recorded in
+``runs/release_1_1.rst``) signed both levels off side by side, four threads each:
 
 ::
 
@@ -84,11 +84,11 @@ runs/release_1_1.rst) signed both levels off side by side, four threads each:
 
 The project's own checks passed on the ECO's layout too: scan shift through all sixteen chains
 (chain 15 with 199 flops), floorplan and utilization, clock skew and insertion, the cell mix, and the
-four-state check on the final netlist with rst_n released after exactly four hclk cycles. The
-release's level gave exactly r9's figures against runs/signoff.csv.
+four-state check on the final netlist with ``rst_n`` released after exactly four ``hclk`` cycles. The
+release's level gave exactly r9's figures against ``runs/signoff.csv``.
 
 The ECO's frozen figures: 11 cells added (the 9 gates of the new cones and the 2 flops), 7 removed
-(the old cones' OR2, AND3, AO221, OA211, INV and two NAND2), none resized, none
+(the old cones' ``OR2``, ``AND3``, ``AO221``, ``OA211``, ``INV`` and two ``NAND2``), none resized, none
 moved, 36 nets rerouted. The ECO's targets, written from the cone before its first sign-off run, were
 at most 22 added and 22 removed (twice the cone), 44 nets (four a cone cell) and none moved or resized.
 
@@ -137,22 +137,23 @@ Before and after
    * - Fill efficiency in bins
      - 96.1%
      - 96.1%
-   * - Scan chain 15 (hclk)
+   * - Scan chain 15 (``hclk``)
      - 197 flops
      - 199 flops
    * - Testbench runs
      - 11
      - 12
 
-The hold figure moved 0.4 ps on a released path (ahb_haddr[2] to u_regs.data_reg[0]), which the
+The hold figure moved 0.4 ps on a released path (``ahb_haddr[2]`` to ``u_regs.data_reg[0]``), which the
 ECO's repair may not touch. Every endpoint that the ECO changed has at least 18 ps of hold and 300 ps
-of setup in the flow's timing. The four new excepted endpoints are the crossing's new paths from
-rst_n to its synchronizer on hclk under the bound that every path from rst_n has.
+of setup in the flow's timing. Four more endpoints are excepted than in r9. The new path from
+``rst_n`` into its synchronizer on ``hclk`` is one of them, under the bound that every path from
+``rst_n`` has; the other three were not traced.
 
 Worst paths
 -----------
 
-From the ECO's sign-off run, by make timing-excerpt on its folder. The worst setup path is the
+From the ECO's sign-off run, by ``make timing-excerpt`` on its folder. The worst setup path is the
 release's own (the setup stage's coefficient multiply), untouched by the ECO.
 
 .. list-table:: Setup, func mode at SS, five worst paths
@@ -177,7 +178,7 @@ release's own (the setup stage's coefficient multiply), untouched by the ECO.
      - ``u_color.blend.g_full.g_lane[0].lane.destination_product_c[18]$_DFF_P_/D``
      - 0.0575
 
-The worst path has 24 cells from launch to capture and 55.7 um of routed wire on 24 nets. Parasitics: ``build/signoff_eco1/parasitics/SS.spef``, as sign-off's own func SS session read them.
+The worst path has 24 cells from launch to capture and 55.7 um of routed wire on 24 nets. Parasitics: ``/var/cache/limmat-rel11/signoff_eco1/parasitics/SS.spef``, as sign-off's own func SS session read them.
 
 .. list-table:: Hold, func mode at FF, five worst paths
    :header-rows: 1
@@ -201,17 +202,17 @@ The worst path has 24 cells from launch to capture and 55.7 um of routed wire on
      - ``u_stall.g_copy[2].copy_q$_SDFF_PP1_/SI``
      - 0.0125
 
-The worst path has 3 cells from launch to capture and 24.7 um of routed wire on 4 nets. Parasitics: ``build/signoff_eco1/parasitics/FF.spef``, as sign-off's own func FF session read them.
+The worst path has 3 cells from launch to capture and 24.7 um of routed wire on 4 nets. Parasitics: ``/var/cache/limmat-rel11/signoff_eco1/parasitics/FF.spef``, as sign-off's own func FF session read them.
 
-The four timing risks of the specification read the same as in r9 (make timing-excerpt): stall
+The four timing risks of the specification read the same as in r9 (``make timing-excerpt``): stall
 fan-out +303.7 and +379.7 ps, depth loop +83.6 ps, notch and resolve +159.0, +188.7 and +407.6 ps,
 coefficient broadcast +70.0 and +86.8 ps.
 
 .. image:: layout_r10.png
 
-The picture (make eco-picture RUN=r10) rings the 11 cells that are not in 1.0's final DEF. Nine
-lie beside u_state_cdc and u_regs at the west edge, and the rst_n synchronizer's first flop
-near the rst_n pin.
+The picture (``make eco-picture RUN=r10``) rings the 11 cells that are not in 1.0's final DEF. Nine
+lie beside ``u_state_cdc`` and ``u_regs`` at the west edge, and the ``rst_n`` synchronizer's first flop
+near the ``rst_n`` pin.
 
 Not checked or weak
 -------------------
@@ -223,14 +224,16 @@ Not checked or weak
 - A formal run of the equivalence tool on the ECO's netlist against the patched RTL ended
   inconclusive after 11 minutes and is not used.
 - Registers whose reset changed keep their release names, type suffix included
-  (u_state_cdc.req is now reset by the synchronized rst_n).
-- The ECO's repair may not touch released paths, so the 11.0 ps of hold on ahb_haddr[2] stays.
+  (``u_state_cdc.req$_SDFFE_PP0P_`` is now reset by the synchronized ``rst_n``).
+- The ECO's repair may not touch released paths, so the 11.0 ps of hold on ``ahb_haddr[2]`` stays.
 - The ECO flow copies cones of registers, clock gate enables and outputs. A patch that adds a clock
   gate, or removes an endpoint that is not a register, stops it with an error.
 - In zero-delay simulation a mix of two sets can't appear, so the bench sees the 1.0 fault as a lost
-  or stale set. The model's invariant is checked in simulation by a_load_while_sampled, which
-  fired once in release 1.0's crossing (make test-eco-asserts).
-- state_crossing accepts, for a bin drawn at once during a burst, any whole register state
+  or stale set. The model's invariant is checked in simulation by ``a_load_while_sampled``, which
+  fired once in release 1.0's crossing (``make test-eco-asserts``).
+- ``state_crossing`` accepts, for a bin drawn at once during a burst, any whole register state
   written in that burst; only bins after a quiet period must use one exact set. A fabric reset that
   starts after a core reset has ended, while the resend is in flight, is not among its cases.
 - The SRAM views are typical only, so every path through a macro is an estimate, as in 1.0.
+- Running the ECO level's own checks with the release's make file prints warnings that two recipes
+  for the ECO's synthesis stamp override each other; the layout is pinned then, and nothing is rebuilt.
