@@ -96,8 +96,9 @@ Weak points, written down so that they are not mistaken for closed:
   fault as a lost or stale set; the crossing model's invariant is checked in simulation by an RTL
   assertion. `state_crossing` accepts any whole register state written during a burst for a bin drawn
   at once, and has no fabric reset that starts after a core reset while the resend is in flight.
-
-- Hold has 11 ps of margin at FF, on scan links.
+- The ECO flow can't add a clock gate or remove an endpoint that is not a register.
+- Hold has 11 ps of margin at FF (11.0 ps in r10, on a released path that the ECO's repair may not
+  touch; 11.4 ps on scan links in r9).
 - Dispatch backpressure is a quad held at the port. With the port register empty, `disp_ready` low
   stalls nothing, so that `disp_valid` never waits for `disp_ready`; the freeze within three cycles
   counts from a refused quad, not from `disp_ready` falling alone (`doc/spec.rst`, stall).
@@ -106,7 +107,7 @@ Weak points, written down so that they are not mistaken for closed:
   read and write enables, rest on 20,000 random cycles.
 - IR drop is taken with ideal supplies over the M9 pins, not at bump positions.
 - The equivalence check that CI runs on the placed netlist uses weakened settings (`tools/README.rst`);
-  the sign-off's own equivalence and RTL checks passed in full on r9.
+  the sign-off's own equivalence and RTL checks passed in full on r9 and on r10.
 - A guard in `rop_color` for a reorder entry of a fourth kind can't be reached from the ports, so a
   mutant there would survive if it is drawn.
 - The assertion runs in CI draw their own random stimulus, so they are not the same cycles as the
