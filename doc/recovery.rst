@@ -1,0 +1,272 @@
+Release 1.2 plan: power and area recovery
+=========================================
+
+Release 1.2 is a new layout of release 1.1's design at the same outline, pins
+and pin order, signed off as its own level ``limmat_rop_lp``. It keeps the
+function of 1.1 and the same work in the same cycles, and takes back power and
+cell area that a production block would not spend. Releases 1.0 and 1.1 keep
+their scripts, inputs, databases and figures.
+
+Where the power and area go in 1.1
+----------------------------------
+
+The census below was taken from layout run r10's final netlist and its
+sign-off power report (typical corner, the workload run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Power (mW)
+   * - Flops
+     - 10,968
+     - 3,999
+     - 4.55
+   * - Logic, clock gates included
+     - 31,688
+     - 3,265
+     - 3.64
+   * - Hold buffers
+     - 6,716
+     - 532
+     - 0.55
+   * - Other repair and port buffers
+     - 4,112
+     - 306
+     - 0.99
+   * - Clock tree
+     - 1,074
+     - 182
+     - 2.85
+   * - Macros, by their views
+     - 10
+     - 10,674
+     - 36.55
+   * - Macros, the specification's figures that sign-off adds
+     -
+     -
+     - 24.60
+   * - Total
+     - 54,568
+     - 8,284 of cells
+     - 73.73
+
+Two classes stand out. The macros' views charge their clock pins in every
+cycle (2.7 mW for each 256x128 macro, 5.4 mW for each 128x64 register file,
+which has a read and a write clock), while the workload accesses the color
+banks in 50% of its cycles, the depth banks in 57% and the reorder buffer's
+read and write ports in 89% and 85%. Of the 6,716 hold buffers, 4,393 feed scan
+inputs alone and 245 feed scan and functional pins. The chains are stitched by
+location before the clock tree exists, so neighbours in a chain often hang on
+different leaves, and hold is repaired at a flat 15 ps margin with plain
+buffers because the kit's hold cells are on the don't-use list.
+
+The RTL change
+--------------
+
+Each macro clock pin gets a clock gate of the project's own kind
+(``rop_clock_gate``, an ICG cell with its test enable on ``scan_en``) inside the
+macro's wrapper, so ten macros get thirteen gates: one for each 256x128 macro
+and one for each of a register file's read and write clocks. The gate is
+enabled in exactly the cycles that access its macro or port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Gate enable
+     - Made from
+   * - Depth banks (3)
+     - ``read_issue``, ``write_tile`` or ``clear_q``
+     - The depth unit's item registers and its read issue, the same terms that
+       drive the banks' ``ce``
+   * - Color banks (4)
+     - Blend read or write, flush write, resolve read, follow write, sweep
+     - The color unit's issue, write-back, resolve and clear registers, the
+       same terms that drive each bank's ``ce``
+   * - Reorder buffer, read clocks (3)
+     - ``read_enable``
+     - The head and next entries' returned flags and the drain handshake
+   * - Reorder buffer, write clocks (3)
+     - ``alloc_valid_q`` for the metadata, the return hit for the colors
+     - Registers
+
+The enable is computed in the unit beside the macro's own enable from the
+same terms and passed to the wrapper as a separate input, so that a gate
+enable that lost a term is a fault that the testbench sees. No enable reads
+the depth compare or the macros' read data, so the depth loop (read on one
+edge, compared and written back on the next) is untouched: its launch and
+capture are both at the same gated macro clock pin. The enables end at the
+gates in place of the macro pins. A gate is clocked earlier than its macro pin
+by the gate's and its buffer's delay, so each enable path loses about 40 ps at
+SS against 1.1's path into the macro pin. The worst of these paths in r10 is
+traced before the patch, and no multicycle or false path is added.
+
+Assertions in each wrapper tie the gate's enable to its macro's access in
+both directions, outside scan shift: an access never meets a closed gate, and
+an open gate always carries an access. The testbench cannot see a gate that
+is left open, since the macro then does nothing, and these assertions do.
+Each assertion is seen to fail once on a copy with a broken enable. A fault
+case drops the write cycles from a depth bank's gate enable, and the
+testbench must fail on it, since the bank then misses its writes.
+
+The layout plan
+---------------
+
+The new level keeps 1.0's floorplan, macro placement, power grid, pin
+placement, constraints and clock tree settings, and changes the following.
+Each lever carries its expected saving, set before the first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 10 10
+
+   * - Lever
+     - How
+     - Power (mW)
+     - Area (um2)
+   * - Macro clock gates
+     - Thirteen gates, each clocked from the register tree where 1.0's
+       arrival tuning hangs its macro, driving the macro pin through a buffer
+       next to the macro
+     - -11.0 at the macros, +0.4 for gates and buffers
+     - +4
+   * - Chains ordered by clock leaf
+     - The chains are stitched after the tree, leaf by leaf and by location
+       within a leaf, so that most neighbours share a leaf
+     - -0.3
+     - -300
+   * - The kit's hold cells
+     - The four HB delay cells are freed for hold repair only
+     - -0.05
+     - -60
+   * - Hold margin from the measured gap
+     - 13 ps, from the gap between the flow's repair-time estimate and
+       sign-off's hold in r9 (below)
+     - small
+     - -10
+   * - Power recovery after routing
+     - Sizing down on paths with setup slack at global route, and swaps to a
+       slower flavour on paths with slack after detailed routing, keeping
+       SLVT under its limit and at least 45 ps of setup in the flow
+     - -0.5
+     - -40
+   * - Spare cells
+     - About 400 gates and 40 scan flops (below)
+     - +0.05
+     - +57
+
+From 73.7 mW and 8,284 um2 this gives about 62.5 mW and 7,935 um2 against the
+goals of 65.0 mW and 8,050 um2. The tree's clustering, buffer sizes and wire
+layers are left as in 1.0. The top has balanced its clock to 1.1's insertion
+delay at the port registers, which must stay within 10 ps of 1.1's at SS and
+at FF, and the clock tree's own 2.85 mW leaves little to take without moving
+it.
+
+The hold margin follows the gap measured on r9. Its hold repair aimed at
+15 ps on estimated wires, its final stage read 11.7 ps on extracted wires and
+sign-off read 11.4 ps, so the repair estimate is 3.6 ps optimistic against
+sign-off. With the goal of 8 ps, 13 ps leaves 1.4 ps for the spread of a new
+layout.
+
+The stage order changes, because the chains are stitched after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1 to 7
+     - Floorplan, macros, taps, grid, pins, scan flops swapped in, global
+       placement, with 1.0's scripts
+   * - 8
+     - Spare cells placed and tied
+   * - 9
+     - Detailed placement
+   * - 10
+     - Clock trees, with the macro gates on the register tree
+   * - 11
+     - Scan chains stitched by clock leaf and location
+   * - 12
+     - Setup and hold repair behind the tree
+   * - 13 to 15
+     - Global route with sizing down, fill, detailed route
+   * - 16
+     - Flavour swaps on the routed database
+   * - 17
+     - Final parasitics, timing and reports
+
+The project's own checks follow this order. The floorplan check runs once the
+chains are stitched and names the spare flops that stay off them, and a new
+check counts the macro clock pins driven through their gates (thirteen of
+thirteen), failing on 1.1's layout, which has none.
+
+Spare cells
+-----------
+
+The new layout carries spare cells for metal-only fixes, as a production
+block does: 400 gates and 40 scan flops, about 1% of the logic cells. The kit
+has no two-input multiplexer, so AO22 serves with a spare inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``INVx1``
+     - 64
+     - 2.8
+   * - ``BUFx2``
+     - 48
+     - 3.5
+   * - ``NAND2x1``
+     - 64
+     - 5.6
+   * - ``NOR2x1``
+     - 64
+     - 5.6
+   * - ``AOI21x1``, ``OAI21x1``
+     - 40 each
+     - 9.3
+   * - ``AOI22x1``, ``OAI22x1``
+     - 24 each
+     - 7.0
+   * - ``XOR2x1``
+     - 16
+     - 2.8
+   * - ``AO22x1``
+     - 16
+     - 2.3
+   * - ``SDFHx1``, 32 on ``clk`` and 8 on ``hclk``
+     - 40
+     - 14.6
+   * - Tie cells, one low and one high for each group
+     - 80
+     - 3.5
+   * - Total
+     - 520
+     - 57.0
+
+They stand in 40 groups of ten gates and one flop. Thirty groups lie on a
+grid over the standard-cell area, and ten more stand where the specification
+expects late changes: beside the state crossing and the register block (the
+fix of 1.1 was there), the stall and dispatch (the freeze rule that the
+owner's question concerns), and the color unit's reorder drain. Every gate's
+inputs are tied low, the flops' data, scan input and scan enable too, and the
+flops' clocks join ``clk`` or ``hclk`` before the tree, so that a flop can be
+used without a new clock branch. The gates and ties are kept from repair,
+fill and removal (don't-touch); the flops are left free, because a
+don't-touch flop stops the tree builder. The spare flops stay off the scan
+chains, and the scan checks name them.
+
+Sign-off
+--------
+
+``signoff/limmat_rop_lp.toml`` includes the locked limits and nothing else of
+limits. Its design file differs from 1.1's only in the RTL's folder. It
+freezes the ports, pins, pin order and outline against release 1.0's final
+layout, and its fault case is the depth bank's gate enable without its write
+cycles. ``make signoff`` builds and judges all three levels side by side.
