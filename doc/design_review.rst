@@ -460,6 +460,187 @@ rules are kept. Findings:
      - Specification and interface specification
      - fixed
 
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 (gated macro clocks, chains ordered by clock leaf,
+hold cells, power recovery and spare cells, in a new layout of release 1.1)
+was read once before it was handed to the team, by a reviewer with the
+requirements, the plan, its limits and the project as released in 1.1. Its
+findings P1 to P6 and their fixes are part of the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The flow's tree script takes each macro clock pin off its net and hangs
+       it on a register leaf found below that net. With a gate in front, no
+       register lies below the gate, and following the clock through the gate
+       puts the pin back on an ungated leaf, which only the power figure would
+       show. The gate alone driving the pin breaks the 60 ps clock slew limit.
+     - serious
+     - The new level's own tree script hangs each gate on the register tree
+       where 1.0 hangs its macro and drives the pin through the gate and a
+       buffer. A check counts the macro clock pins driven through their gates.
+     - ``check-macro-gates`` on the new level, seen to fail on 1.1's layout;
+       sign-off clocks and power
+     - open
+   * - P2
+     - Both goals could be met by a slower block: two blend lanes keep the
+       fill-rate goal, lengthen the workload and lower the average power, and
+       sizing after routing can spend the setup margin.
+     - serious
+     - The limits hold four blend lanes, the workload in at most 26,670 cycles,
+       setup slack of at least 30 ps and hold slack of at least 8 ps.
+     - Sign-off goals of the new level
+     - open
+   * - P3
+     - A cell-area goal of 8,000 um2 left about 49 um2 for spares, gates,
+       leftover scan hold buffers and layout spread, so it would be met only by
+       a token spare set or a cut hold margin.
+     - serious
+     - The plan fixes the spare set by count and area (400 gates and 40 scan
+       flops, 57 um2), and the goal is 8,050 um2 with a hold floor of 8 ps.
+     - Sign-off goals; the run record's census
+     - open
+   * - P4
+     - Done criteria asked for sign-off and the release bars while allowing a
+       goal on the pending list, which gives SIGNOFF OPEN and fails the bars.
+     - serious
+     - Both outcomes are written: a listed goal leaves 1.2 unsigned, without
+       release bars, the README says so, 1.1 stays the signed-off release, and
+       the new views are preliminary.
+     - README and release record
+     - open
+   * - P5
+     - Freezing pins and outline keeps the footprint, not the timing. The top
+       balances its tree to the block's insertion delay, which the plan's
+       levers move.
+     - serious
+     - Insertion delay at the port registers within 10 ps of 1.1's at SS and
+       FF, and the new timing models compared with 1.1's on the same sampled
+       ports, the differences in the integration notes.
+     - ``check-clocks`` on the new level; views comparison
+     - open
+   * - P6
+     - Stitching the chains after the tree leaves no chains at detailed
+       placement, where the floorplan check counts every scan flop on a chain,
+       and spare flops off the chains fail the same count.
+     - minor
+     - The project's checks follow the new stage order and name the spare flops
+       off the chains.
+     - Floorplan check on the new level after the stitch stage
+     - open
+
+Before the RTL patch was written, the team's plan (the release 1.2 plan
+document) went to a fresh reviewer with only the requirements, the
+specification and that plan, who worked the enables, the clock arrivals, the
+chains, the margins and the arithmetic against the RTL and found nine
+faults. The reviewer found the enables, the held read data, the stall and
+broadcast paths, scan, and the census and spare arithmetic as the plan gives
+them. Findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - The plan sets no arrival for the macro pins. Hung where 1.0 hangs its
+       macro, each pin arrives about 40 ps later than in 1.1, which costs hold
+       at every macro input and setup on every path out of the macros. Kept at
+       1.1's arrival, the gates' enables lose about 100 ps (gate, buffer and
+       the ICG's 80 ps enable setup), and the metadata read enable keeps about
+       26 ps.
+     - serious
+     - Each gate tries the nets of its branch and keeps the one with the best
+       worst setup slack over the paths into its enable, into its macro and out
+       of it, hold at FF kept. The run record compares the macro pins' arrivals
+       with r10's.
+     - The tree stage's report; the run record
+     - open
+   * - L2
+     - The depth loop runs from one slice's macro to the others' write data, so
+       with one gate per bank the launch and capture clocks no longer share
+       their last stages. On-chip variation on the gate and buffer costs a few
+       ps in a loop that can't be retimed.
+     - serious
+     - One gate per macro is kept, as the plan asks. The three depth gates have
+       the same enable and the same place beside their macros, so their delays
+       match, and the run record gives the loop's slack against r9's +83.6 ps.
+     - The run record's risk table
+     - open
+   * - L3
+     - The 10 ps bound on the port registers' insertion delay had no reference,
+       no mechanism and no check, and the new placement, the gates and the
+       spare flops move the tree.
+     - serious
+     - The clock check measures 1.1's final layout and the new one in the same
+       run and fails beyond 10 ps at SS or FF. The tree's settings stay as in
+       1.0.
+     - ``check-clocks`` on the new level and its test
+     - open
+   * - L4
+     - With the chains stitched at stage 11, CI, which stops at placement, has
+       no chains to check.
+     - serious
+     - The new level's chain check runs after the stitch stage, in sign-off,
+       and CI takes the new level through placement with the early sign-off.
+     - Floorplan check on the new level in sign-off
+     - open
+   * - L5
+     - The spare flops are scan flops without don't-touch, so a stitcher could
+       take them into the chains.
+     - minor
+     - The stitcher leaves every ``spare_`` flop out, and the scan checks list
+       all forty as off the chains.
+     - Floorplan check and scan shift on the new level
+     - open
+   * - L6
+     - The 13 ps hold margin rests on r9's paths, while the new layout changes
+       hold paths four ways at once, and it saves only about 10 um2.
+     - minor
+     - Hold is repaired again after the sizing at global route, and the run
+       record gives the gap between the flow and sign-off on the new layout.
+     - Sign-off hold goal of 8 ps; the run record
+     - open
+   * - L7
+     - Sizing down at global route uses a setup floor whose gap to sign-off was
+       not measured.
+     - minor
+     - In r9 the global route stage read 38.9 ps of setup where sign-off read
+       55.1 ps, so the 45 ps floor stands near 60 ps at sign-off.
+     - Sign-off setup goal of 30 ps
+     - open
+   * - L8
+     - The saving assumes that sign-off charges each macro clock pin at its
+       gate's duty, which depends on how the nets built by the tree are
+       annotated.
+     - minor
+     - Checked on r10: sign-off annotates every pin of the final netlist from a
+       gate-level run of the workload, gated clocks included.
+     - The run record's power by macro, with each gate's duty
+     - open
+   * - L9
+     - The plan's wording named a configuration file by path and gave reasons
+       in terms outside the design.
+     - minor
+     - Reworded in design terms.
+     - The plan
+     - fixed
+
 The runs are those of the top-level testbench, described in the
 specification's verification section. The Murphi models and the testbench
 cases taken from them are described in the protocol models document.

@@ -99,10 +99,19 @@ enable that lost a term is a fault that the testbench sees. No enable reads
 the depth compare or the macros' read data, so the depth loop (read on one
 edge, compared and written back on the next) is untouched: its launch and
 capture are both at the same gated macro clock pin. The enables end at the
-gates in place of the macro pins. A gate is clocked earlier than its macro pin
-by the gate's and its buffer's delay, so each enable path loses about 40 ps at
-SS against 1.1's path into the macro pin. The worst of these paths in r10 is
-traced before the patch, and no multicycle or false path is added.
+gates in place of the macro pins, and no multicycle or false path is added.
+
+Every enable starts at registers (only the depth enable reads a stall copy).
+On r10's layout at SS, the enables into the macros have 130 ps (the metadata
+read enable, from ``drain_valid``) to 690 ps of slack, and the color banks'
+140 to 185 ps. A gate costs these paths about 100 ps: its clock arrives
+earlier than the macro pin by the gate's delay (about 31 ps) and its buffer's
+(36 to 48 ps), and the ICG's enable setup is about 80 ps against the macro's
+50 ps. With the macro pin kept at 1.1's arrival, the metadata read gate would
+keep about 26 ps, under the setup goal of 30 ps, while the paths launched by
+the macros (the tightest is a depth read into ``vis_valid`` at 104 ps) have
+room. The tree script therefore places each gate's branch by timing, not by
+arrival alone (The layout plan).
 
 Assertions in each wrapper tie the gate's enable to its macro's access in
 both directions, outside scan shift: an access never meets a closed gate, and
@@ -128,9 +137,12 @@ Each lever carries its expected saving, set before the first run.
      - Power (mW)
      - Area (um2)
    * - Macro clock gates
-     - Thirteen gates, each clocked from the register tree where 1.0's
-       arrival tuning hangs its macro, driving the macro pin through a buffer
-       next to the macro
+     - Thirteen gates, each clocked from the register tree near where 1.0
+       hangs its macro and driving the macro pin through a buffer of its own
+       next to the macro. Each gate tries the nets of its branch and keeps
+       the one on which the worst setup slack at SS of the paths into its
+       enable, into its macro and out of its macro is largest, with hold at
+       FF kept
      - -11.0 at the macros, +0.4 for gates and buffers
      - +4
    * - Chains ordered by clock leaf
@@ -158,6 +170,11 @@ Each lever carries its expected saving, set before the first run.
      - +0.05
      - +57
 
+Sign-off annotates every pin of the final netlist with its activity in a
+gate-level run of the workload, gated clocks included (in r10, the color
+unit's beat gate output toggles 3.0e5 times a second against 2.0e9 at its
+input), so the macro clock pins are charged at their gates' duty.
+
 From 73.7 mW and 8,284 um2 this gives about 62.5 mW and 7,935 um2 against the
 goals of 65.0 mW and 8,050 um2. The tree's clustering, buffer sizes and wire
 layers are left as in 1.0. The top has balanced its clock to 1.1's insertion
@@ -169,7 +186,13 @@ The hold margin follows the gap measured on r9. Its hold repair aimed at
 15 ps on estimated wires, its final stage read 11.7 ps on extracted wires and
 sign-off read 11.4 ps, so the repair estimate is 3.6 ps optimistic against
 sign-off. With the goal of 8 ps, 13 ps leaves 1.4 ps for the spread of a new
-layout.
+layout. Hold is repaired again after the sizing at global route, since a
+smaller load can speed up a driver on a hold path, and the run record gives
+the gap of the new layout.
+
+Sizing down at global route stops at 45 ps of setup in the flow. In r9 the
+global route stage read 38.9 ps where sign-off read 55.1 ps, so the floor
+stands about 60 ps at sign-off, against the goal of 30 ps.
 
 The stage order changes, because the chains are stitched after the tree:
 
@@ -201,7 +224,10 @@ The stage order changes, because the chains are stitched after the tree:
 The project's own checks follow this order. The floorplan check runs once the
 chains are stitched and names the spare flops that stay off them, and a new
 check counts the macro clock pins driven through their gates (thirteen of
-thirteen), failing on 1.1's layout, which has none.
+thirteen), failing on 1.1's layout, which has none. The clock check measures
+the mean insertion delay of the port registers on 1.1's final layout and on
+the new one in the same run, and fails where they differ by more than 10 ps
+at SS or at FF.
 
 Spare cells
 -----------
@@ -251,10 +277,10 @@ has no two-input multiplexer, so AO22 serves with a spare inverter.
      - 57.0
 
 They stand in 40 groups of ten gates and one flop. Thirty groups lie on a
-grid over the standard-cell area, and ten more stand where the specification
-expects late changes: beside the state crossing and the register block (the
-fix of 1.1 was there), the stall and dispatch (the freeze rule that the
-owner's question concerns), and the color unit's reorder drain. Every gate's
+grid over the standard-cell area, and ten more stand where late changes are
+most likely: beside the state crossing and the register block, whose
+handshake changed in release 1.1, the stall and dispatch, where the freeze
+rule counts from a refused quad, and the color unit's reorder drain. Every gate's
 inputs are tied low, the flops' data, scan input and scan enable too, and the
 flops' clocks join ``clk`` or ``hclk`` before the tree, so that a flop can be
 used without a new clock branch. The gates and ties are kept from repair,
@@ -265,8 +291,9 @@ chains, and the scan checks name them.
 Sign-off
 --------
 
-``signoff/limmat_rop_lp.toml`` includes the locked limits and nothing else of
-limits. Its design file differs from 1.1's only in the RTL's folder. It
+The level's sign-off configuration includes the specification's limits for
+it and nothing else of limits. Its design file differs from 1.1's only in the
+RTL's folder. It
 freezes the ports, pins, pin order and outline against release 1.0's final
 layout, and its fault case is the depth bank's gate enable without its write
 cycles. ``make signoff`` builds and judges all three levels side by side.
