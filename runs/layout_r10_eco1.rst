@@ -146,9 +146,25 @@ Before and after
 
 The hold figure moved 0.4 ps on a released path (``ahb_haddr[2]`` to ``u_regs.data_reg[0]``), which the
 ECO's repair may not touch. Every endpoint that the ECO changed has at least 18 ps of hold and 300 ps
-of setup in the flow's timing. Four more endpoints are excepted than in r9. The new path from
-``rst_n`` into its synchronizer on ``hclk`` is one of them, under the bound that every path from
-``rst_n`` has; the other three were not traced.
+of setup in the flow's timing.
+
+Sign-off counts an excepted endpoint once for each path exception that covers it in each mode's slow
+corner session, so an endpoint under both ``rst_n`` exceptions of the constraints' core reset group
+counts four times, twice in func and twice in shift. The four extra endpoints of r10 are one pin
+counted that way. The crossing exceptions cover 83 endpoints from ``hclk`` to ``clk`` and 11 back, as
+in r9, and the ``rst_n`` exceptions cover three pins in each mode instead of two. In r9 ``rst_n``
+reached only the reset pins of ``u_reset_sync.meta`` and ``u_reset_sync.released``. The ECO adds the
+D pin of ``u_state_cdc.core_reset_sync.meta``, the first flop of the new ``rst_n`` synchronizer on
+``hclk``, which the final netlist feeds from the same ``rst_n`` buffer (``rebuffer3132``):
+
+- func, ``set_max_delay 1000``: the path from ``rst_n`` into the synchronizer is bounded to one core
+  period without clock latency, as every path from ``rst_n`` is. This one was traced before.
+- func, ``set_false_path -hold``: the same D pin has no hold check, because ``rst_n`` is asynchronous
+  to ``hclk`` and the synchronizer's second flop absorbs a metastable sample.
+- shift, ``set_max_delay 1000``: the same D pin under the same bound in scan shift mode, whose
+  constraints read the same core reset group.
+- shift, ``set_false_path -hold``: the same D pin without a hold check in scan shift mode, for the
+  same reason as in func.
 
 Worst paths
 -----------
@@ -178,7 +194,7 @@ release's own (the setup stage's coefficient multiply), untouched by the ECO.
      - ``u_color.blend.g_full.g_lane[0].lane.destination_product_c[18]$_DFF_P_/D``
      - 0.0575
 
-The worst path has 24 cells from launch to capture and 55.7 um of routed wire on 24 nets. Parasitics: ``/var/cache/limmat-rel11/signoff_eco1/parasitics/SS.spef``, as sign-off's own func SS session read them.
+The worst path has 24 cells from launch to capture and 55.7 um of routed wire on 24 nets. Parasitics: ``build/signoff_eco1/parasitics/SS.spef``, as sign-off's own func SS session read them.
 
 .. list-table:: Hold, func mode at FF, five worst paths
    :header-rows: 1
@@ -202,7 +218,7 @@ The worst path has 24 cells from launch to capture and 55.7 um of routed wire on
      - ``u_stall.g_copy[2].copy_q$_SDFF_PP1_/SI``
      - 0.0125
 
-The worst path has 3 cells from launch to capture and 24.7 um of routed wire on 4 nets. Parasitics: ``/var/cache/limmat-rel11/signoff_eco1/parasitics/FF.spef``, as sign-off's own func FF session read them.
+The worst path has 3 cells from launch to capture and 24.7 um of routed wire on 4 nets. Parasitics: ``build/signoff_eco1/parasitics/FF.spef``, as sign-off's own func FF session read them.
 
 The four timing risks of the specification read the same as in r9 (``make timing-excerpt``): stall
 fan-out +303.7 and +379.7 ps, depth loop +83.6 ps, notch and resolve +159.0, +188.7 and +407.6 ps,
@@ -235,5 +251,7 @@ Not checked or weak
   written in that burst; only bins after a quiet period must use one exact set. A fabric reset that
   starts after a core reset has ended, while the resend is in flight, is not among its cases.
 - The SRAM views are typical only, so every path through a macro is an estimate, as in 1.0.
-- Running the ECO level's own checks with the release's make file prints warnings that two recipes
-  for the ECO's synthesis stamp override each other; the layout is pinned then, and nothing is rebuilt.
+- Running the ECO level's own checks with release 1.1's make file printed warnings that two recipes
+  for the ECO's synthesis stamp override each other. The layout was pinned then, and nothing was
+  rebuilt. The make file's own synthesis rules have since become pattern rules, which give way to a
+  level's own, and the commands that build 1.0 and the ECO are unchanged.
