@@ -59,3 +59,26 @@ test-eco-asserts: eco-src
 	else echo "test-eco-asserts FAIL: exit $$status, without a failure of the crossing's assertions"; exit 1; fi
 
 .PHONY: eco-asserts test-eco-asserts
+
+# Release 1.2's twelve runs on its patched copy, with the RTL's assertions on, and a copy whose depth
+# banks' clock gate misses the write cycles, whose depth run must fail on the banks' own gate assertion
+lp-asserts: lp-src
+	@poppy --version | grep -q '^$(SIM_VERSION) ' || { echo "lp-asserts: the simulator is not $(SIM_VERSION)"; exit 1; }
+	@$(ASSERTS_RUN) --design design_lp.json --out $(LP_BUILD)/asserts/runs
+
+LP_ASSERTS_CASE = tests/faults/lp_depth_write_gate.patch
+LP_ASSERTS_CASE_DIR = $(LP_BUILD)/asserts/case
+
+test-lp-asserts: lp-src
+	@rm -rf $(LP_ASSERTS_CASE_DIR) && mkdir -p $(LP_ASSERTS_CASE_DIR)/$(LP_BUILD)
+	@cp -r $(LP_SRC) $(LP_ASSERTS_CASE_DIR)/$(LP_BUILD)/
+	@patch -s -p1 --no-backup-if-mismatch -d $(LP_ASSERTS_CASE_DIR) < $(LP_ASSERTS_CASE)
+	@$(ASSERTS_RUN) --design design_lp.json --root $(LP_ASSERTS_CASE_DIR) --run test=depth \
+	  --out $(LP_ASSERTS_CASE_DIR)/runs > $(LP_ASSERTS_CASE_DIR)/summary.log 2>&1; status=$$?; \
+	cat $(LP_ASSERTS_CASE_DIR)/summary.log; \
+	if [ $$status -eq 1 ] && grep -q -E '^  assertion .*u_depth\.g_slice\[[0-2]\]\.u_slice\.u_bank\.a_clock_on_access failed' \
+	  $(LP_ASSERTS_CASE_DIR)/summary.log; then \
+	  echo "test-lp-asserts pass: $(LP_ASSERTS_CASE) fails on the depth banks' a_clock_on_access"; \
+	else echo "test-lp-asserts FAIL: exit $$status, without a failure of the depth banks' a_clock_on_access"; exit 1; fi
+
+.PHONY: lp-asserts test-lp-asserts
