@@ -366,13 +366,30 @@ proc scan_loads {net} {
   return [list $next $ends_out]
 }
 
+# Whether a pin hangs on a tie-low cell
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set faults {}
 set scan_flops 0
+set scan_instances {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
     incr scan_flops
+    lappend scan_instances $inst
   }
 }
+set on_chain {}
 set chained 0
 set summary {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -397,6 +414,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last $next
     set reached_out 0
     lappend clocks [clock_port [$next findITerm CLK]]
+    dict set on_chain [$next getName] $chain
     set net [[$next findITerm QN] getNet]
   }
   set clocks [lsort -unique $clocks]
@@ -418,10 +436,69 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr chained $length
   lappend summary "$chain:$length"
 }
-if {$chained != $scan_flops} {
-  lappend faults "$chained of $scan_flops scan flops are on chains"
+
+# Spare flops, when a pattern names them, stay off the chains with their inputs tied low.
+set spare_pattern [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
+if {$spare_pattern eq ""} {
+  if {$chained != $scan_flops} {
+    lappend faults "$chained of $scan_flops scan flops are on chains"
+  }
+  result scan_chains $faults "$scan_chains chains, $chained flops ([join $summary { }])"
+} else {
+  set spares {}
+  set strays {}
+  foreach inst $scan_instances {
+    set name [$inst getName]
+    if {[string match $spare_pattern $name]} {
+      if {[dict exists $on_chain $name]} {
+        lappend faults "spare flop $name is on chain [dict get $on_chain $name]"
+      } else {
+        lappend spares $inst
+      }
+    } elseif {![dict exists $on_chain $name]} {
+      lappend strays $name
+    }
+  }
+  if {[llength $strays]} {
+    set strays [lsort -dictionary $strays]
+    lappend faults "[llength $strays] scan flops off the chains are not named spares, such as [join [lrange $strays 0 4] {, }]"
+  }
+  result scan_chains $faults "$scan_chains chains, $chained flops ([join $summary { }])"
+
+  set faults {}
+  set names {}
+  set clock_counts {}
+  foreach inst [$block getInsts] {
+    if {[string match $spare_pattern [$inst getName]] && [[$inst getMaster] findMTerm SI] eq "NULL"} {
+      lappend faults "[$inst getName] ([[$inst getMaster] getName]) is no scan flop"
+    }
+  }
+  foreach inst $spares {
+    set name [$inst getName]
+    lappend names $name
+    set clock [clock_port [$inst findITerm CLK]]
+    if {$clock ni {clk hclk}} {
+      lappend faults "$name is clocked from [expr {$clock eq {} ? {no port} : $clock}]"
+    }
+    dict incr clock_counts $clock
+    foreach pin {D SI SE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || ![tied_low $iterm]} {
+        lappend faults "$name/$pin is not tied low"
+      }
+    }
+  }
+  set wanted [expr {[info exists ::env(CHECK_SPARE_COUNT)] ? $::env(CHECK_SPARE_COUNT) : [llength $spares]}]
+  if {[llength $spares] != $wanted} {
+    lappend faults "[llength $spares] spare flops off the chains, not $wanted"
+  }
+  set detail "[llength $spares] off the chains"
+  if {[llength $spares]} {
+    set clock_summary [join [lmap {clock count} $clock_counts {format "%s %d" $clock $count}] ", "]
+    append detail " ($clock_summary): [join [lsort -dictionary $names] { }]"
+  }
+  result spare_flops $faults $detail
 }
-result scan_chains $faults "$scan_chains chains, $chained flops ([join $summary { }])"
 
 # Layers: signal pins on M1 to M7 and the flow routing there, supply pins on M9
 set top_signal [lindex [split $signal_layers -] 1]

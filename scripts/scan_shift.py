@@ -124,9 +124,10 @@ class Netlist:
         return found, reaches_out
 
 
-def trace(netlist, chains, clock_chain):
+def trace(netlist, chains, clock_chain, spares="", spare_count=None):
     faults = []
     results = []
+    notes = []
     scan_flops = {name for name, (cell, pins) in netlist.instances.items() if "SI" in pins}
     chained = set()
     for chain in range(chains):
@@ -163,9 +164,18 @@ def trace(netlist, chains, clock_chain):
             faults.append(f"chain {chain} runs on {sorted(str(clock) for clock in clocks)}, not {wanted}")
         results.append((chain, length, parity))
     left = scan_flops - chained
+    if spares:
+        named = {name for name in scan_flops if fnmatch.fnmatchcase(name, spares)}
+        for name in sorted(named & chained):
+            faults.append(f"spare flop {name} is on a chain")
+        off = sorted(named - chained)
+        notes.append(f"chains leave out {len(off)} spare flops ({spares})" + (f": {' '.join(off)}" if off else ""))
+        if spare_count is not None and len(off) != spare_count:
+            faults.append(f"{len(off)} spare flops are off the chains, not {spare_count}")
+        left -= named
     if left:
         faults.append(f"{len(left)} scan flops are in no chain, such as {sorted(left)[:3]}")
-    return results, faults
+    return results, faults, notes
 
 
 def testbench(ports, results, cycles, seed):
@@ -238,6 +248,10 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--extra", type=int, default=64, help="bits checked beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", default=os.environ.get("CHECK_SPARES", ""),
+                        help="pattern of the spare flops that stay off the chains")
+    parser.add_argument("--spare-count", type=int,
+                        default=int(os.environ["CHECK_SPARE_COUNT"]) if os.environ.get("CHECK_SPARE_COUNT") else None)
     parser.add_argument("liberty", nargs="+")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
@@ -263,9 +277,11 @@ def main():
             directions[module][found.group(2)] = found.group(1)
 
     netlist = Netlist(ports, aliases, instances, directions)
-    results, faults = trace(netlist, args.chains, args.clock_chain)
+    results, faults, notes = trace(netlist, args.chains, args.clock_chain, args.spares, args.spare_count)
     for chain, length, parity in results:
         print(f"chain {chain:2d}: {length} flops, {'inverting' if parity else 'not inverting'}")
+    for note in notes:
+        print(note)
     if faults:
         for fault in faults:
             print(f"FAULT {fault}")
