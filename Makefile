@@ -33,7 +33,11 @@ $(BUILD)/synth_files.list: FORCE
 	@mkdir -p $(@D)
 	@echo "$(SYNTH_FILES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/synth.stamp: $(call hash,$(SYNTH_INPUTS) $(SETTINGS_INPUTS)) $(BUILD)/synth_files.list
+# A level with its own synthesis (eco/eco.mk) has explicit rules for the stamp and netlist hash in its
+# folder, and its checks run with BUILD set to that folder. These are pattern rules, which make uses
+# only for a target without a recipe of its own, so a level's rules override nothing here and gain
+# none of these prerequisites.
+%/synth.stamp: $(call hash,$(SYNTH_INPUTS) $(SETTINGS_INPUTS)) $(BUILD)/synth_files.list
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	VERILOG_FILES="$(SYNTH_FILES)" $(SYNTH_RUN) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
 	python3 scripts/netlist_report.py $(BUILD)/synth.v --top $(TOP) --package rtl/rop_pkg.sv \
@@ -41,7 +45,10 @@ $(BUILD)/synth.stamp: $(call hash,$(SYNTH_INPUTS) $(SETTINGS_INPUTS)) $(BUILD)/s
 	@touch $@
 	@$(call update_hash,$(BUILD)/synth.v,$(BUILD)/synth.v.sha)
 
+# Naming the stamp in an explicit rule keeps make from taking it for an intermediate file and deleting it.
 $(BUILD)/synth.v.sha: $(BUILD)/synth.stamp
+
+%/synth.v.sha:
 	@:
 
 # Layout stages, each reading the database of the stage before
@@ -75,7 +82,12 @@ $(BUILD)/$(1).odb.sha: $(BUILD)/$(1).stamp
 $(1): $(BUILD)/$(1).odb.sha
 .PHONY: $(1)
 endef
+# Release 1.2's level has stages of its own under some of the same names (lp/lp.mk), so these rules stand
+# only while BUILD is not that level's folder.
+LP_BUILD ?= build/$(TOP)_lp
+ifneq ($(BUILD),$(LP_BUILD))
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+endif
 
 # Main targets
 synth: $(BUILD)/synth.v.sha
@@ -188,46 +200,49 @@ ECO_LEVEL = BUILD=$(ECO_BUILD) FINAL_STAGE=e4_final SIGNOFF_CONFIG=signoff/$(TOP
   SIGNOFF_ARGS='$(ECO_SIGNOFF_ARGS)' LEVEL_LIMITS=$(ECO_LIMITS) FLOORPLAN_REPORTS=$(REPORTS_DIR) \
   RTL_FILES="$$({ echo $(ECO_SRC)/rtl/rop_pkg.sv; ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | grep -v -x $(ECO_SRC)/rtl/rop_pkg.sv; } | tr '\n' ' ')"
 
-# Both levels: the release's layout, then the ECO on it, then the two sign-offs side by side with
-# NUM_CORES threads each, each with its own log and verdict
+# Every level: the release's layout, the ECO on it and release 1.2's own layout, then the three
+# sign-offs side by side with NUM_CORES threads each, each with its own log and verdict
 SIGNOFF_LEVEL_LOG = $(1)/signoff_level.log
 
 signoff:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds || { echo "signoff: no GDS of $(TOP) to judge"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco || { echo "signoff: no ECO layout to judge"; exit 1; }
-	@echo "== signoff of $(TOP) and $(TOP)_$(ECO_NAME) side by side, $(NUM_CORES) threads each"
-	@rm -f $(BUILD)/signoff_level.status $(ECO_BUILD)/signoff_level.status; \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lp-gds || { echo "signoff: no layout of $(TOP)_lp to judge"; exit 1; }
+	@echo "== signoff of $(TOP), $(TOP)_$(ECO_NAME) and $(TOP)_lp side by side, $(NUM_CORES) threads each"
+	@rm -f $(BUILD)/signoff_level.status $(ECO_BUILD)/signoff_level.status $(LP_BUILD)/signoff_level.status; \
 	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-level > $(call SIGNOFF_LEVEL_LOG,$(BUILD)) 2>&1; \
 	  echo $$? > $(BUILD)/signoff_level.status; } & \
 	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL) signoff-level \
 	  > $(call SIGNOFF_LEVEL_LOG,$(ECO_BUILD)) 2>&1; echo $$? > $(ECO_BUILD)/signoff_level.status; } & \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_SIGNOFF_LEVEL) SIGNOFF_STEPS='$(LP_SIGNOFF_STEPS)' \
+	  signoff-level > $(call SIGNOFF_LEVEL_LOG,$(LP_BUILD)) 2>&1; echo $$? > $(LP_BUILD)/signoff_level.status; } & \
 	wait; \
 	failed=0; \
-	for level in $(BUILD) $(ECO_BUILD); do \
+	for level in $(BUILD) $(ECO_BUILD) $(LP_BUILD); do \
 	  echo "== level $$level"; grep -E '^(== |SIGNOFF |failed:|[0-9]+ passed)' $$level/signoff_level.log; \
 	  [ "$$(cat $$level/signoff_level.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of 2 levels failed"; \
+	echo "signoff: $$failed of 3 levels failed"; \
 	[ $$failed -eq 0 ]
 
-# Release: the full sign-off of both levels, then, on the ECO's layout, the sign-off command's release
-# bars beside the hand-off views with their check and its test, each step run even when one before it
-# failed, with a count at the end
+# Release: the full sign-off of every level, then, on release 1.2's layout, the sign-off command's
+# release bars beside the hand-off views with their check and its test, and the comparison of its timing
+# models with release 1.1's, each step run even when one before it failed, with a count at the end
 release:
 	@passed=0; failed=0; failures=""; \
 	echo "== release signoff"; start=$$(date +%s); \
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff; then passed=$$((passed + 1)); result=pass; \
 	else failed=$$((failed + 1)); failures="$$failures signoff"; result=FAIL; fi; \
 	echo "== release signoff $$result in $$(( $$(date +%s) - start )) s"; \
-	echo "== release signoff-release and views of $(TOP)_$(ECO_NAME), side by side"; start=$$(date +%s); \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL) $(PINNED_LAYOUT_ECO) signoff-release \
-	  > $(ECO_BUILD)/release_signoff.log 2>&1; echo $$? > $(ECO_BUILD)/release_signoff.status; } & \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL) $(PINNED_LAYOUT_ECO) views test-check-views \
-	  > $(ECO_BUILD)/release_views.log 2>&1; echo $$? > $(ECO_BUILD)/release_views.status; } & \
+	echo "== release signoff-release and views of $(TOP)_lp, side by side"; start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_SIGNOFF_LEVEL) $(PINNED_LAYOUT_LP) signoff-release \
+	  > $(LP_BUILD)/release_signoff.log 2>&1; echo $$? > $(LP_BUILD)/release_signoff.status; } & \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_SIGNOFF_LEVEL) $(PINNED_LAYOUT_LP) views test-check-views \
+	  > $(LP_BUILD)/release_views.log 2>&1; echo $$? > $(LP_BUILD)/release_views.status; } & \
 	wait; \
-	tail -3 $(ECO_BUILD)/release_signoff.log; grep -E '^(check|note|views)' $(ECO_BUILD)/release_views.log | tail -20; \
+	tail -3 $(LP_BUILD)/release_signoff.log; grep -E '^(check|note|views)' $(LP_BUILD)/release_views.log | tail -20; \
 	for step in release_signoff release_views; do \
-	  if [ "$$(cat $(ECO_BUILD)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  if [ "$$(cat $(LP_BUILD)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	echo "== release signoff-release and views in $$(( $$(date +%s) - start )) s"; \
@@ -235,6 +250,7 @@ release:
 	echo "release: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+PINNED_LAYOUT_LP = -o $(LP_BUILD)/synth.v.sha -o $(LP_BUILD)/17_final.odb.sha -o $(LP_BUILD)/17_final.gds
 PINNED_LAYOUT_ECO = -o $(ECO_BUILD)/synth.v.sha -o $(ECO_BUILD)/e4_final.odb.sha -o $(ECO_BUILD)/e4_final.gds
 
 RELEASE_OUT ?= build/signoff_release
@@ -434,3 +450,7 @@ views: check-views
 .PHONY: views check-views test-check-views
 
 include eco/eco.mk
+include lp/lp.mk
+include lp/checks.mk
+include lp/bench.mk
+include lp/views.mk
