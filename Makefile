@@ -141,10 +141,14 @@ bench:
 # CI: the bench, the flow through placement, equivalence, early sign-off, the floorplan check, the flow
 # on to the GDS and the tests of the own checks, then the ECO's bench with its coverage and mutants, its
 # assertion runs and their test, and the ECO on the GDS with its endpoint check and that check's test,
-# each run even when one before it failed, with a count at the end
+# then release 1.2's bench, coverage, mutants and assertion runs, its flow through placement with the
+# early sign-off, and the tests of its own checks, each run even when one before it failed, with a count
+# at the end
 CI_STEPS := tool-versions bench xcheck test-xcheck place equiv early check-floorplan test-check-floorplan test-flow-checks \
   test-netlist-report gds test-scan-shift test-check-utilization test-check-clocks asserts test-asserts \
-  test-congestion-map test-timing-excerpt eco-bench eco-asserts test-eco-asserts eco test-eco-check
+  test-congestion-map test-timing-excerpt eco-bench eco-asserts test-eco-asserts eco test-eco-check \
+  lp-bench lp-asserts test-lp-asserts lp-place lp-early test-check-macro-gates test-lp-scan-shift \
+  test-check-clocks-reference
 
 flow-ci: place equiv early check-floorplan test-check-floorplan test-flow-checks test-netlist-report
 
@@ -337,7 +341,8 @@ layout-picture: $(BUILD)/$(FINAL_STAGE).odb.sha scripts/layout_picture.py
 	  --run $(RUN) --output runs/layout_$(RUN).png --width 1600
 
 # Tests of the sign-off scripts, each on its bad input
-test-signoff-checks: test-scan-shift test-check-utilization test-check-clocks test-netlist-report test-check-views
+test-signoff-checks: test-scan-shift test-check-utilization test-check-clocks test-netlist-report test-check-views \
+  test-check-macro-gates test-check-clocks-reference test-lp-scan-shift test-lp-check-floorplan test-compare-views
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -125,3 +125,10 @@ test-lp-check-floorplan: $(LP_BUILD)/11_scan_stitch.odb.sha
 
 .PHONY: check-macro-gates test-check-macro-gates test-check-clocks-reference test-lp-scan-shift lp-check-floorplan \
   test-lp-check-floorplan
+
+# Early sign-off of the level on its placed database, for CI
+lp-early: $(LP_BUILD)/9_detail_place.odb.sha
+	signoff run signoff/$(TOP)_lp.toml -D build=$(LP_BUILD) -j $(NUM_CORES) --early $(LP_BUILD)/9_detail_place.def \
+	  --out $(LP_BUILD)/signoff_early
+
+.PHONY: lp-early

@@ -149,6 +149,25 @@ proc pin_of {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# Root delay
+# The top balances its own tree to release 1.1's insertion delay at the port registers. Built with 1.0's
+# settings, this layout's hclk tree reached its port registers 28.9 ps earlier than 1.1's at SS and
+# 11.4 ps at FF on extracted wires, so buffers stand between the port and the tree's root.
+foreach {clock count} $clock_root_delay {
+  set port_net [[$block findBTerm $clock] getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [pin_of $iterm]
+        lassign [$iterm getAvgXY] found x y
+      }
+    }
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads -location [list [microns $x] [microns $y]] \
+      -buffer_name ${clock}_delay -net_name ${clock}_delaynet
+  }
+}
+
 # Each hookup: the macro pins that it clocks, the pin that joins the tree, its gate and buffer, and the
 # candidate nets
 set hookups {}

@@ -39,6 +39,10 @@ set spare_macro_clearance 4.0
 # The macros' own clock gates, each driving its macro pin through a buffer at the macro's pin edge
 set macro_gate_patterns {*u_clock_gate* *u_read_gate* *u_write_gate*}
 set macro_gate_offset 1.5
+# Buffers between a clock port and its tree's root, by clock, so that the port registers' insertion
+# delay stays near release 1.1's
+set clock_root_delay {hclk 2}
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
 
 # Scan stitch behind the tree
 # Leaves are taken in bands of this height, west to east and back.
@@ -56,6 +60,9 @@ foreach size {1 2 3 4} {
   }
 }
 set hold_margin 13
+# Setup is repaired with 20 ps in hand, not 1.0's 10: the first layout of this level ended at 26.8 ps in
+# the flow and 34.2 ps at sign-off, against a goal of 30 ps.
+set setup_margin 20
 
 # Global route
 # Sizing down gives back power only where setup keeps this slack.
