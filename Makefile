@@ -255,6 +255,11 @@ release:
 	[ $$failed -eq 0 ]
 
 PINNED_LAYOUT_LP = -o $(LP_BUILD)/synth.v.sha -o $(LP_BUILD)/17_final.odb.sha -o $(LP_BUILD)/17_final.gds
+
+# Release 1.2's level alone, on its layout as built
+signoff-lp:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_SIGNOFF_LEVEL) SIGNOFF_STEPS='$(LP_SIGNOFF_STEPS)' \
+	  $(PINNED_LAYOUT_LP) signoff-level
 PINNED_LAYOUT_ECO = -o $(ECO_BUILD)/synth.v.sha -o $(ECO_BUILD)/e4_final.odb.sha -o $(ECO_BUILD)/e4_final.gds
 
 RELEASE_OUT ?= build/signoff_release
@@ -348,7 +353,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: FORCE synth floorplan place gds signoff signoff-run release signoff-release scan-shift test-scan-shift check-final-floorplan test-check-utilization check-clocks test-check-clocks final-cells xcheck xcheck-final layout-picture test-signoff-checks early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model flow-ci ci clean-flow
+.PHONY: FORCE synth floorplan place gds signoff signoff-lp signoff-run release signoff-release scan-shift test-scan-shift check-final-floorplan test-check-utilization check-clocks test-check-clocks final-cells xcheck xcheck-final layout-picture test-signoff-checks early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model flow-ci ci clean-flow
 .DELETE_ON_ERROR:
 
 print-%:
@@ -459,3 +464,4 @@ include lp/lp.mk
 include lp/checks.mk
 include lp/bench.mk
 include lp/views.mk
+include lp/census.mk

@@ -132,3 +132,13 @@ lp-early: $(LP_BUILD)/9_detail_place.odb.sha
 	  --out $(LP_BUILD)/signoff_early
 
 .PHONY: lp-early
+
+# Picture of the level's final layout with the spare cells and the macros' clock gates ringed:
+# runs/layout_$(RUN).png (make lp-picture RUN=r11)
+lp-picture: $(LP_BUILD)/17_final.odb.sha scripts/layout_picture.py
+	$(if $(RUN),,$(error lp-picture needs RUN, the name of the layout run, such as RUN=r11))
+	$(PYTHON_EXE) scripts/layout_picture.py $(LP_BUILD)/17_final.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --run $(RUN) --output runs/layout_$(RUN).png --width 1600 \
+	  --mark 'Spare cells=^spare_' --mark 'Macro clock gates=\.u_(clock|read|write)_gate\.'
+
+.PHONY: lp-picture

@@ -41,6 +41,7 @@ NEUTRAL = [
 ]
 ECO_LEGEND = "ECO cells, ringed"
 ECO_COLOUR = 0xFF0000
+MARK_COLOURS = [0x000000, 0xFF0000, 0x008080]
 PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER_MASTER = re.compile(r"^(BUF|INV|HB)")
 CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clkload|macro_clkbuf)")
@@ -244,7 +245,15 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--start", help="DEF that an ECO started from; the cells it added are ringed")
+    parser.add_argument("--mark", action="append", default=[], metavar="LABEL=REGEX",
+                        help="ring the cells whose instance names match REGEX, under LABEL in the legend")
     args = parser.parse_args()
+    marks = []
+    for number, entry in enumerate(args.mark):
+        label_text, _, pattern = entry.partition("=")
+        if not pattern or number >= len(MARK_COLOURS):
+            raise SystemExit(f"layout_picture: --mark {entry!r} is not LABEL=REGEX, or there are too many marks")
+        marks.append((label_text, re.compile(pattern), MARK_COLOURS[number]))
 
     sizes = read_lef_macros(args.lef)
     design = read_def(args.def_file)
@@ -266,7 +275,7 @@ def main():
     size = frame.width() // 75
     row = 8 * size // 5
     legend_top = frame.bottom - 3 * row
-    caption_lines = 4 if args.start else 3
+    caption_lines = 3 + bool(args.start) + bool(marks)
     view_box = db.Box(frame.left - 2 * size, legend_top - (10 + caption_lines) * row, frame.right + 2 * size,
                       frame.top + 3 * row)
     bold = max(1, view_box.width() // args.width)
@@ -285,8 +294,10 @@ def main():
                     for unit in macro_units}
     pin_shapes = {name: layer(colour) for _, name, colour in INTERFACES}
     eco_shapes = layer(ECO_COLOUR, frame_width=3, frame_colour=ECO_COLOUR, pattern=1)
+    mark_shapes = [layer(colour, frame_width=3, frame_colour=colour, pattern=1) for _, _, colour in marks]
     outline_shapes = layer(0x000000, pattern=1, frame_width=2)
-    swatches = {colour: layer(colour) for colour in set(colours.values()) | {c for *_, c in INTERFACES} | {ECO_COLOUR}}
+    swatches = {colour: layer(colour) for colour in set(colours.values()) | {c for *_, c in INTERFACES} | {ECO_COLOUR}
+                | {colour for *_, colour in marks}}
     texts = layer(0x000000)
 
     # Outline and notch
@@ -329,6 +340,16 @@ def main():
             eco_shapes.insert(db.Box(x - ring, y - ring, x + ring, y + ring))
         count[ECO_LEGEND] = len(eco_cells)
 
+    # Cells that a --mark names, each ringed
+    for (label_text, pattern, _), shapes in zip(marks, mark_shapes):
+        marked = [(x, y) for name, master, x, y, _ in design["components"] if pattern.search(name)]
+        if not marked:
+            raise SystemExit(f"layout_picture: no cell of {args.def_file} matches --mark {label_text}")
+        ring = size // 2
+        for x, y in marked:
+            shapes.insert(db.Box(x - ring, y - ring, x + ring, y + ring))
+        count[label_text] = len(marked)
+
     # Pins. Clock and reset pins stick out further, so that they show among the buses.
     for name, x, y in design["pins"]:
         interface = next(interface for pattern, interface, _ in INTERFACES if pattern.match(name))
@@ -341,7 +362,8 @@ def main():
         ("Cells by unit", UNITS[:8]),
         ("", UNITS[8:]),
         ("Other cells", [(None, name, colour) for name, colour in NEUTRAL]
-         + ([(None, ECO_LEGEND, ECO_COLOUR)] if eco_cells else [])),
+         + ([(None, ECO_LEGEND, ECO_COLOUR)] if eco_cells else [])
+         + [(None, label_text, colour) for label_text, _, colour in marks]),
         ("Pins by interface", INTERFACES),
     ]
     left = frame.left
@@ -361,6 +383,9 @@ def main():
     if eco_cells:
         caption.append(f"Rings mark the {len(eco_cells)} cells that are not in {args.start.split('/')[-1]}, "
                        "fill aside.")
+    if marks:
+        caption.append("Rings mark " + ", ".join(f"{label_text.lower()} ({count[label_text]:,})"
+                                                for label_text, _, _ in marks) + ".")
     for number, line in enumerate(caption):
         label(texts, line, frame.left, legend_top - (10 + number) * row, 4 * size // 5, 0)
 

@@ -176,7 +176,12 @@ def parasitics_of(folder, mode, corner):
         raise Unreadable(f"{script}: no parasitics named")
     if not match[1]:
         raise Unreadable(f"{script}: timed without parasitics")
-    return match[1]
+    # Named from the sign-off folder as given, so that a record shows no build machine's own path
+    spef = Path(match[1])
+    try:
+        return str(folder / spef.relative_to(folder.resolve()))
+    except ValueError:
+        return match[1]
 
 
 def worst(report, folder, mode, corner, kind):
