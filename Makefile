@@ -242,9 +242,10 @@ release:
 	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_SIGNOFF_LEVEL) $(PINNED_LAYOUT_LP) signoff-release \
 	  > $(LP_BUILD)/release_signoff.log 2>&1; echo $$? > $(LP_BUILD)/release_signoff.status; } & \
 	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_SIGNOFF_LEVEL) $(PINNED_LAYOUT_LP) views test-check-views \
+	  compare-views test-compare-views \
 	  > $(LP_BUILD)/release_views.log 2>&1; echo $$? > $(LP_BUILD)/release_views.status; } & \
 	wait; \
-	tail -3 $(LP_BUILD)/release_signoff.log; grep -E '^(check|note|views)' $(LP_BUILD)/release_views.log | tail -20; \
+	tail -3 $(LP_BUILD)/release_signoff.log; grep -E '^(check|note|views|compare)' $(LP_BUILD)/release_views.log | tail -30; \
 	for step in release_signoff release_views; do \
 	  if [ "$$(cat $(LP_BUILD)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \

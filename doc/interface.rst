@@ -224,7 +224,10 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with
      - 40% of the period, chain outputs, bit 15 on ``hclk``
 
 The scan chains are stitched in layout. In the RTL ``scan_in`` is unconnected
-and ``scan_out`` is tied to 0. The AXI burst size (32 bytes) and burst type
+and ``scan_out`` is tied to 0. Release 1.2 changes no port. Its macros are
+clocked only in the cycles that access them, which no port can see, and its
+chains are stitched after the clock tree with forty spare scan flops left off
+them, so the chain lengths differ from release 1.1's (integration notes). The AXI burst size (32 bytes) and burst type
 (INCR) are fixed and are not ports.
 
 Bins, tiles and quads

@@ -427,6 +427,48 @@ behavioural models of both macros. Clock gates (``rop_clock_gate``, ICG cells
 with the test enable on ``scan_en``), synchronizers (``rop_sync2``) and the
 reset synchronizer (``rop_reset_sync``) are wrappers too.
 
+From release 1.2 every macro clock pin is driven through a clock gate in its
+wrapper, so a macro is clocked only in the cycles that access it. The
+wrappers take the gate's enable beside the macro's own enable, and the unit
+computes it from the same terms, so that a gate enable missing a term is a
+fault that the testbench sees. The gates' test enable is ``scan_en``, as on
+every other gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Gate
+     - Enable
+     - Workload duty
+   * - Depth banks, ``clk``
+     - ``u_clock_gate``
+     - ``mem_clock_en``: read issue, tile write or clear
+     - 57%
+   * - Color banks, ``clk``
+     - ``u_clock_gate``
+     - ``clock_en``: blend read or write, flush, resolve read, follow write
+       or sweep for that bank
+     - 50%
+   * - Reorder buffer, ``rclk``
+     - ``u_read_gate``
+     - ``read_clock_en``: the drain reads the head or the next entry
+     - 89%
+   * - Reorder buffer, ``wclk``
+     - ``u_write_gate``
+     - ``meta_write_clock_en`` (allocation) or ``color_write_clock_en``
+       (a return that hits an outstanding entry)
+     - 85%
+
+Every enable starts at registers, and only the depth enable reads a copy of
+the stall. No enable reads a macro's read data or the depth compare. The
+macros hold their read data while they are not accessed, and no logic reads
+a macro's data in a cycle that follows no read, so a stopped clock changes no
+function. Assertions in each wrapper tie the gate's enable to the macro's own
+enable in both directions outside scan shift (``a_clock_on_access`` and
+``a_clock_only_on_access``, and their read and write forms), because the
+testbench cannot see a gate that is left open: the macro then does nothing.
+
 Clocks, resets and modes
 ------------------------
 
@@ -493,7 +535,9 @@ only use of ``rst_n`` outside ``rop_reset_sync``.
 
 Modes are ``func`` and ``shift``. ``shift`` runs both clocks at 100 MHz with
 ``scan_en`` held at 1. The design is full scan with clock gating throughout,
-and the test enable of every clock gate is ``scan_en``. There are 16 scan
+and the test enable of every clock gate is ``scan_en``, the macros' gates of
+release 1.2 included, so the macros are clocked in every shift cycle as
+before and follow their enables in capture. There are 16 scan
 chains, stitched in layout, and no chain mixes clocks (``scan_in[15]`` and
 ``scan_out[15]`` form the ``hclk`` chain).
 
