@@ -157,3 +157,36 @@ sign-off's cell and macro area (taps aside) for runs that went through sign-off.
      - not reported (incremental)
      - 408, 0 (s/o) / 0
      - 18,958 (s/o)
+   * - r11a
+     - layout_r11_lp
+     - release 1.2's level, first layout with the macro gates (flow of 5d4850a), GDS; sign-off's
+       slack, power, clocks and goals on a copy, the project's clock check FAIL (``hclk`` port
+       registers 28.9 ps earlier than 1.1's at SS)
+     - +34.2 (s/o)
+     - 0
+     - +9.7 (s/o)
+     - 0
+     - 408 / not run
+     - 18,633 (s/o)
+   * - r11
+     - layout_r11_lp
+     - release 1.2's level with two ``hclk`` root buffers and setup repaired with 20 ps in hand (flow
+       of d9aabf7), GDS, full sign-off of the level alone: every check passed but the record, not yet
+       written; own checks 6 of 6
+     - +39.2 (s/o)
+     - 0
+     - +12.2 (s/o)
+     - 0
+     - 408, 0 (s/o) / 0
+     - 18,629 (s/o)
+   * - release 1.2
+     - release_1_2
+     - r11 again from a clean checkout of 522c1b1, byte for byte: make signoff of all three levels
+       (PASS each, own checks passing), signoff --release of the new level, views and their
+       comparison with 1.1's: PASS
+     - +39.2 (s/o)
+     - 0
+     - +12.2 (s/o)
+     - 0
+     - 408, 0 (s/o) / 0
+     - 18,629 (s/o)

@@ -35,3 +35,21 @@ limmat_rop_eco1,setup_slack_ns,0.055137
 limmat_rop_eco1,synth_cells,43286
 limmat_rop_eco1,timed_endpoints,47226
 limmat_rop_eco1,wire_length_um,413069
+limmat_rop_lp,bench_bin_quads_per_kcycle,961
+limmat_rop_lp,bench_blend_lanes,4
+limmat_rop_lp,bench_cycles,26670
+limmat_rop_lp,bench_run_quads_per_kcycle,874
+limmat_rop_lp,cell_area_um2,7954.82
+limmat_rop_lp,core_area_um2,43624.5
+limmat_rop_lp,die_area_um2,44104.5
+limmat_rop_lp,excepted_endpoints,388
+limmat_rop_lp,exceptions,8
+limmat_rop_lp,fill_efficiency_pct,96.1
+limmat_rop_lp,hold_slack_ns,0.012202
+limmat_rop_lp,max_delays_ns,1
+limmat_rop_lp,period_ns,1
+limmat_rop_lp,power_mw,62.248
+limmat_rop_lp,setup_slack_ns,0.039166
+limmat_rop_lp,synth_cells,43306
+limmat_rop_lp,timed_endpoints,47252
+limmat_rop_lp,wire_length_um,407004
