@@ -489,9 +489,9 @@ findings P1 to P6 and their fixes are part of the plan:
      - The new level's own tree script hangs each gate on the register tree
        where 1.0 hangs its macro and drives the pin through the gate and a
        buffer. A check counts the macro clock pins driven through their gates.
-     - ``check-macro-gates`` on the new level, seen to fail on 1.1's layout;
-       sign-off clocks and power
-     - open
+     - ``check-macro-gates`` on the new level (13 of 13 in r11), seen to fail
+       on 1.1's layout (0 of 13); sign-off clocks and power (r11)
+     - covered
    * - P2
      - Both goals could be met by a slower block: two blend lanes keep the
        fill-rate goal, lengthen the workload and lower the average power, and
@@ -500,7 +500,7 @@ findings P1 to P6 and their fixes are part of the plan:
      - The limits hold four blend lanes, the workload in at most 26,670 cycles,
        setup slack of at least 30 ps and hold slack of at least 8 ps.
      - Sign-off goals of the new level
-     - open
+     - covered
    * - P3
      - A cell-area goal of 8,000 um2 left about 49 um2 for spares, gates,
        leftover scan hold buffers and layout spread, so it would be met only by
@@ -509,7 +509,7 @@ findings P1 to P6 and their fixes are part of the plan:
      - The plan fixes the spare set by count and area (400 gates and 40 scan
        flops, 57 um2), and the goal is 8,050 um2 with a hold floor of 8 ps.
      - Sign-off goals; the run record's census
-     - open
+     - covered
    * - P4
      - Done criteria asked for sign-off and the release bars while allowing a
        goal on the pending list, which gives SIGNOFF OPEN and fails the bars.
@@ -518,7 +518,7 @@ findings P1 to P6 and their fixes are part of the plan:
        release bars, the README says so, 1.1 stays the signed-off release, and
        the new views are preliminary.
      - README and release record
-     - open
+     - covered
    * - P5
      - Freezing pins and outline keeps the footprint, not the timing. The top
        balances its tree to the block's insertion delay, which the plan's
@@ -527,8 +527,10 @@ findings P1 to P6 and their fixes are part of the plan:
      - Insertion delay at the port registers within 10 ps of 1.1's at SS and
        FF, and the new timing models compared with 1.1's on the same sampled
        ports, the differences in the integration notes.
-     - ``check-clocks`` on the new level; views comparison
-     - open
+     - ``check-clocks`` on the new level (r11: +7.8, +5.1, +2.0 and +6.5 ps),
+       seen to fail on a shifted clock and without its reference;
+       ``compare-views`` in the release run
+     - covered
    * - P6
      - Stitching the chains after the tree leaves no chains at detailed
        placement, where the floorplan check counts every scan flop on a chain,
@@ -537,7 +539,7 @@ findings P1 to P6 and their fixes are part of the plan:
      - The project's checks follow the new stage order and name the spare flops
        off the chains.
      - Floorplan check on the new level after the stitch stage
-     - open
+     - covered
 
 Before the RTL patch was written, the team's plan (the release 1.2 plan
 document) went to a fresh reviewer with only the requirements, the
@@ -565,12 +567,13 @@ them. Findings:
        the ICG's 80 ps enable setup), and the metadata read enable keeps about
        26 ps.
      - serious
-     - Each gate tries the nets of its branch and keeps the one with the best
-       worst setup slack over the paths into its enable, into its macro and out
-       of it, hold at FF kept. The run record compares the macro pins' arrivals
-       with r10's.
-     - The tree stage's report; the run record
-     - open
+     - The gates hang where 1.0's arrival tuning puts the macros, measured at
+       the macro pin through gate and buffer (-13.3 to +14.0 ps from the
+       register mean in r11). The timing-driven choice was not written, because
+       the enables kept +76.1 ps or more at SS and hold 221 ps or more at FF.
+     - The tree stage's report; the run record's gate enables and risk table
+       (r11)
+     - covered, not as planned
    * - L2
      - The depth loop runs from one slice's macro to the others' write data, so
        with one gate per bank the launch and capture clocks no longer share
@@ -580,8 +583,9 @@ them. Findings:
      - One gate per macro is kept, as the plan asks. The three depth gates have
        the same enable and the same place beside their macros, so their delays
        match, and the run record gives the loop's slack against r9's +83.6 ps.
-     - The run record's risk table
-     - open
+     - The run record's risk table: depth loop +82.1 ps in r11 against +83.6 ps
+       in r10
+     - covered
    * - L3
      - The 10 ps bound on the port registers' insertion delay had no reference,
        no mechanism and no check, and the new placement, the gates and the
@@ -590,8 +594,10 @@ them. Findings:
      - The clock check measures 1.1's final layout and the new one in the same
        run and fails beyond 10 ps at SS or FF. The tree's settings stay as in
        1.0.
-     - ``check-clocks`` on the new level and its test
-     - open
+     - ``check-clocks`` on the new level and ``test-check-clocks-reference``;
+       r11a failed it on ``hclk`` (-28.9 ps at SS) and r11 passes with two root
+       buffers
+     - covered
    * - L4
      - With the chains stitched at stage 11, CI, which stops at placement, has
        no chains to check.
@@ -599,31 +605,34 @@ them. Findings:
      - The new level's chain check runs after the stitch stage, in sign-off,
        and CI takes the new level through placement with the early sign-off.
      - Floorplan check on the new level in sign-off
-     - open
+     - covered
    * - L5
      - The spare flops are scan flops without don't-touch, so a stitcher could
        take them into the chains.
      - minor
      - The stitcher leaves every ``spare_`` flop out, and the scan checks list
        all forty as off the chains.
-     - Floorplan check and scan shift on the new level
-     - open
+     - Floorplan check and scan shift on the new level (40 spare flops off the
+       chains in r11); ``test-lp-scan-shift``, ``test-lp-check-floorplan``
+     - covered
    * - L6
      - The 13 ps hold margin rests on r9's paths, while the new layout changes
        hold paths four ways at once, and it saves only about 10 um2.
      - minor
      - Hold is repaired again after the sizing at global route, and the run
        record gives the gap between the flow and sign-off on the new layout.
-     - Sign-off hold goal of 8 ps; the run record
-     - open
+     - Sign-off hold +12.2 ps in r11 against the goal of 8 ps; the run record's
+       hold margin section (0.8 ps from repair estimate to sign-off)
+     - covered
    * - L7
      - Sizing down at global route uses a setup floor whose gap to sign-off was
        not measured.
      - minor
      - In r9 the global route stage read 38.9 ps of setup where sign-off read
        55.1 ps, so the 45 ps floor stands near 60 ps at sign-off.
-     - Sign-off setup goal of 30 ps
-     - open
+     - Sign-off setup +39.2 ps in r11; sizing down found nothing above its
+       floor
+     - covered
    * - L8
      - The saving assumes that sign-off charges each macro clock pin at its
        gate's duty, which depends on how the nets built by the tree are
@@ -631,8 +640,10 @@ them. Findings:
      - minor
      - Checked on r10: sign-off annotates every pin of the final netlist from a
        gate-level run of the workload, gated clocks included.
-     - The run record's power by macro, with each gate's duty
-     - open
+     - The run record's power by macro: clocked duty 0.50 (color), 0.57
+       (depth), 0.89 and 0.85 (reorder read and write), macros 36.55 to 25.51
+       mW
+     - covered
    * - L9
      - The plan's wording named a configuration file by path and gave reasons
        in terms outside the design.

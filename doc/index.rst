@@ -19,6 +19,10 @@ ASAP7 at 1.0 GHz.
      - what the chip top must provide and keep
    * - ``design_review.rst``
      - the review of the plan and the tests that cover its findings
+   * - ``eco.rst``
+     - the release 1.1 ECO plan and its outcome
+   * - ``recovery.rst``
+     - the release 1.2 plan for power and area recovery, and its outcome
    * - ``protocol_models.rst``
      - the Murphi models of the dispatch, return and drain protocol and of the
        stall pipeline

@@ -170,7 +170,7 @@ synchronizer are left out. In the shift mode both clocks run at 100 MHz and
 ``scan_en`` is held at 1. An inverting chain shifts out the complement of what
 went in.
 
-.. list-table:: Scan chains of layout run r10 (release 1.1)
+.. list-table:: Scan chains of layout runs r10 (release 1.1) and r11 (release 1.2)
    :header-rows: 1
 
    * - Chains
@@ -192,16 +192,31 @@ went in.
 
 The lengths and polarity come from the scan shift check on the final netlist
 of layout run r10, the ECO of release 1.1, which put the two flops of the
-``rst_n`` synchronizer into chain 15 (197 flops in release 1.0's run r9). They
-change whenever the layout is built again.
+``rst_n`` synchronizer into chain 15 (197 flops in release 1.0's run r9), and
+of layout run r11, whose chains are stitched after the clock tree and come out
+the same. They change whenever the layout is built again. Release 1.2's 40
+spare scan flops (``spare_gNN_flop``) are on no chain, their data, scan input
+and scan enable tied low.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 carries 520 spare cells for metal-only fixes: 400 gates, 40 scan
+flops (32 clocked by ``clk``, 8 by ``hclk``) and 80 ties, in 40 groups spread
+over the standard-cell area, ten of them beside the state crossing and
+register block, the stall and dispatch, and the reorder drain. The
+specification lists them (Release 1.2 layout). They draw 0.04 mW and change
+nothing at the ports.
 
 Hand-off views
 --------------
 
 ``make gds`` builds the layout, and ``make views`` writes the views into
-``build/limmat_rop/views/`` and checks them. Release 1.1's views come from the
-ECO's layout: ``make release`` writes them into ``build/limmat_rop_eco1/views/``
-with the same names and checks them the same way. ``make check-views`` runs the
+``build/limmat_rop/views/`` and checks them. Release 1.2's views come from its
+own layout: ``make release`` writes them into ``build/limmat_rop_lp/views/``
+with the same names and checks them the same way, and compares its timing
+models with release 1.1's (Release 1.2, below). Release 1.1's views come from
+the ECO's layout, written the same way into ``build/limmat_rop_eco1/views/``. ``make check-views`` runs the
 check alone, and ``make test-check-views`` shows it fail on one broken view
 of each kind.
 
@@ -379,3 +394,123 @@ the compared arcs agree with flat timing, which keeps them.
 
 The check compares the sampled bits only. The other bits of each bus are
 covered by the abstract's checks but not timed against the netlist one by one.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's design, and a top built for
+release 1.1 takes it without change:
+
+- The abstract's footprint, the ports, the pin shapes and the pin order are
+  release 1.0's and 1.1's (the level's frozen check against release 1.0's
+  final layout), and so are the supply straps on M9.
+- The ports behave as in release 1.1. The macros are clocked only in the
+  cycles that access them, which no port can see. ``rst_n`` must still be
+  held low for four ``hclk`` cycles.
+- The port registers' clock insertion delay stays within 10 ps of release
+  1.1's, so the top's tree, balanced to 1.1, needs no change (below).
+- The block draws 62.25 mW in the workload run at TT, against 73.73 mW, and
+  its IR drop from the M9 pins inward is 2.02%.
+
+.. list-table:: Mean clock arrival at the port registers, layout runs r10 and r11, extracted wires (ps)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - ``clk``, SS
+     - 258.1
+     - 265.9
+     - +7.8
+   * - ``clk``, FF
+     - 156.6
+     - 161.7
+     - +5.1
+   * - ``hclk``, SS
+     - 169.6
+     - 171.6
+     - +2.0
+   * - ``hclk``, FF
+     - 96.5
+     - 103.0
+     - +6.5
+
+The new placement's ``hclk`` tree came out about 29 ps shorter at SS, so two
+buffers stand between the ``hclk`` port and its tree's root to keep it within
+the bound. The project's clock check measures both layouts in one run and
+fails beyond 10 ps.
+
+``make release`` compares release 1.2's timing models with release 1.1's on
+the views check's sample of ports (``make compare-views``), each table read
+at 20 ps of input slew and 5 fF of load. Every sampled port and arc is in
+both, and the largest differences by interface, new less old, are:
+
+.. list-table:: Timing models of release 1.2 against release 1.1, largest difference (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Arcs
+     - SS
+     - TT
+     - FF
+   * - ``prim_*``
+     - input checks; outputs
+     - +66.0; +60.6
+     - +36.3; +38.2
+     - +25.3; +27.6
+   * - ``disp_*``
+     - input checks; outputs
+     - +80.3; -76.4
+     - +46.8; -46.3
+     - +29.0; -28.5
+   * - ``shd_*``
+     - input checks; outputs
+     - -45.7; +12.1
+     - -28.2; +6.1
+     - -21.8; +4.2
+   * - ``axi_*``
+     - input checks; outputs
+     - -57.9; +60.0
+     - -37.6; +38.7
+     - -33.5; +26.7
+   * - ``ahb_*``
+     - input checks; outputs
+     - +202.3; +262.2
+     - +130.9; +169.7
+     - +89.6; +121.9
+   * - ``scan_*``
+     - input checks; outputs
+     - -101.7; +161.2
+     - -67.3; +97.3
+     - -47.0; +62.4
+   * - ``rst_n``
+     - setup against ``hclk`` (the synchronizer's D pin) and ``clk``
+     - +201.0
+     - +134.3
+     - +94.1
+   * - ``clk``
+     - insertion, earliest and latest sink
+     - +20.9
+     - +13.8
+     - +9.4
+   * - ``hclk``
+     - insertion, earliest and latest sink
+     - +16.6
+     - +13.6
+     - +11.9
+
+The arcs follow the new placement of the port registers' logic, since every
+port is timed against its budget in the interface specification and no
+tighter. The ``ahb_*`` ports moved most: their budget is half of the 2.5 ns
+``hclk`` period, and the new placement put the register block's read and
+write paths further from the west pins (``ahb_hrdata[31]`` has 795 ps from
+clock to output at SS, against 532 ps in release 1.1). ``rst_n`` is bounded
+by a maximum delay of one core period in the constraints, not by these
+arcs. Each port still meets
+its budget at sign-off, so a top that budgets its paths to the interface
+specification needs no change. A top that used release 1.1's arcs with less
+margin than its budget must time again with the new models. The models'
+insertion delays, which count every sink of a tree, moved by up to 21 ps,
+while the port registers' mean moved by 7.8 ps at most (above). The full
+table is ``build/limmat_rop_lp/reports/compare_views.txt``.

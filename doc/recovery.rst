@@ -297,3 +297,27 @@ RTL's folder. It
 freezes the ports, pins, pin order and outline against release 1.0's final
 layout, and its fault case is the depth bank's gate enable without its write
 cycles. ``make signoff`` builds and judges all three levels side by side.
+
+Outcome
+-------
+
+Layout run r11 (``runs/layout_r11_lp.rst``) met every goal of the level at
+sign-off: 62.25 mW, 7,954.8 um2 of cells, setup +39.2 ps at SS, hold +12.2 ps
+at FF, four blend lanes and the workload in 26,670 cycles. Two things went
+otherwise than planned.
+
+The tree script hangs the gates as 1.0 hangs its macros, by the arrival at
+the macro pin, now measured through gate and buffer, and does not choose the
+branch by the slack of the enable paths. The first layout with the gates
+already left the enables 76 ps or more, so the timing-driven choice was not
+written.
+
+The new placement's ``hclk`` tree reached its port registers 28.9 ps earlier
+than 1.1's at SS, which the clock check caught. Two buffers between the port
+and the tree's root bring it within 2.0 ps at SS and 6.5 ps at FF.
+
+Power recovery after routing saved almost nothing. Setup at global route
+stood under the 45 ps floor of sizing down, and the flavour swaps change
+leakage only, which is small at the typical corner. The gates, the chain
+order and the hold cells gave the saving: 11.0 mW at the macros and 387
+um2 of hold buffers.

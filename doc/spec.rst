@@ -851,6 +851,16 @@ own (``make timing-excerpt``), which reads up to about 5 ps below sign-off.
        into the fine raster, so each copy drives only its own evaluators
        within one cycle.
 
+In release 1.2 the macros' clock gates touch two of the risks. The depth
+enable reads a stall copy and now ends at the depth banks' gates, whose
+clock arrives earlier than the macro pins by the gate and its buffer and
+whose enable setup is about 80 ps against the macro's 50 ps. The depth loop
+launches and captures at gated macro pins, one gate for each bank. Layout run
+r11 read, against r10: stall fan-out +229.5 and +301.1 ps (+303.7, +379.7),
+depth loop +82.1 ps (+83.6), notch and resolve +142.5, +209.9 and +470.5 ps,
+coefficient broadcast +62.3 and +52.0 ps (+70.0, +86.8), and the gates'
+enables +76.1 ps at the least. The run record gives every row.
+
 Crossings
 ~~~~~~~~~
 
@@ -872,6 +882,85 @@ which is 24.6 mW for the ten macros. The block's grid takes the whole 3%, and
 the chip top budgets its own drop to the block's M9 pins.
 
 SLVT cells are at most 28% of all cells. LVT is unrestricted.
+
+Release 1.2 layout
+------------------
+
+Release 1.2 is a new layout of release 1.1's design, with the macros' clocks
+gated (Memories), on 1.0's floorplan, macro placement, grid, pins and
+constraints. It is built as its own level in ``build/limmat_rop_lp`` and
+changes these parts of the implementation, each for the saving given (plan
+before the first run, and layout run r11):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 16 16
+
+   * - Part
+     - How
+     - Expected
+     - r11
+   * - Macro clock gates
+     - Each gate stands beside its macro's pin edge and drives the pin
+       through a ``BUFx12f`` of its own. Its clock pin hangs on the register
+       tree where 1.0's arrival tuning puts the macro, measured at the macro
+       pin through gate and buffer.
+     - -11.0 mW
+     - -11.0 mW
+   * - Chains by clock leaf
+     - The chains are stitched after the tree. Each clock's flops are taken
+       leaf by leaf, the leaves in bands of 10.8 um west to east and back,
+       and the flops by location within a leaf, so that most neighbours
+       share a leaf. The chains keep 1.0's rules.
+     - -300 um2
+     - -306 um2
+   * - Hold cells and margin
+     - The kit's HB cells serve hold repair alone, at a margin of 13 ps set
+       from r9's gap between the repair's estimate and sign-off (3.6 ps) and
+       the goal of 8 ps.
+     - -70 um2
+     - -62 um2
+   * - Power recovery
+     - Sizing down at global route above 45 ps of setup, and swaps to a
+       slower flavour after routing on paths with 60 ps of setup.
+     - -0.5 mW
+     - about 0
+   * - Spare cells
+     - 400 gates, 40 scan flops and 80 ties (below)
+     - +57 um2
+     - +57 um2
+
+The ``hclk`` tree of the new placement reached its port registers about
+29 ps earlier than 1.1's at SS, and two ``BUFx4f`` buffers between the port
+and the tree's root bring it back, since the chip top has balanced its own
+tree to 1.1's insertion delay. Setup is repaired with 20 ps in hand rather
+than 1.0's 10 ps. The tree's clustering, buffer sizes and wire layers are
+1.0's.
+
+The stages are those of 1.0 up to global placement, then spare cells,
+detailed placement, the clock trees with the macro gates, the scan stitch,
+repair behind the trees, global route, fill, detailed route, flavour swaps
+and the final extraction.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells for metal-only fixes: 64 ``INVx1``, 48
+``BUFx2``, 64 ``NAND2x1``, 64 ``NOR2x1``, 40 each of ``AOI21x1`` and
+``OAI21x1``, 24 each of ``AOI22x1`` and ``OAI22x1``, 16 ``XOR2x1``, 16
+``AO22x1`` (the kit has no two-input multiplexer, so an ``AO22`` with a
+spare inverter serves) and 40 ``SDFHx1``, in 40 groups of ten gates, one
+flop and a low and a high tie, 56.8 um\ :sup:`2` in all. Thirty groups lie on a
+grid over the standard-cell area, at the widest pitch that leaves thirty free
+points (21 um in r11), and ten more stand where late
+changes are most likely: four beside the state crossing and the register
+block, three beside the stall and dispatch, and three beside the color unit's
+reorder drain. Every gate input is tied low, and so are the flops' data,
+scan input and scan enable. The flops' clocks join ``clk`` (32 flops) or
+``hclk`` (the 8 of the groups nearest the fabric's registers) before the
+tree is built, so that a fix can use a flop without a new clock branch. The
+gates and ties are don't-touch through repair and fill, and the flops stay
+off the scan chains. Every spare is named ``spare_gNN_<kind>``.
 
 Verification
 ------------
@@ -970,7 +1059,18 @@ the lanes' peak (225 quads per 1000 cycles per lane, 900 with 4 lanes).
 
 The project's own scripts measure what sign-off does not: utilization over the
 L, the SLVT share, scan shift through every chain, a four-state check that no
-control output is unknown after reset, clock skew and insertion delay.
+control output is unknown after reset, clock skew and insertion delay. For
+release 1.2 they also count the macro clock pins driven through their own
+gates and compare the port registers' insertion delay with release 1.1's, and
+the scan checks name the spare flops that stay off the chains.
+
+Release 1.2 runs the same twelve runs on its patched copy. The testbench's
+scoreboard cannot see a macro clock gate that is left open, so the wrappers'
+assertions (Memories) carry that, in the sign-off's bench and in the
+assertion runs. Its fault case drops the write cycles from the depth banks'
+gate enable: the banks then miss their writes, and the testbench fails (nine
+of the twelve runs on the scoreboard alone, with assertions off, and the
+first run on ``a_clock_on_access`` with them on).
 
 Results
 -------
@@ -1025,3 +1125,48 @@ parentheses. The timing and power figures rest on the typical-only SRAM views
 and are estimates. Runs r7, r8 and r9 ended in SIGNOFF PASS, r9 on the outline
 of 52%. The runs before, and the causes and fixes of their failures, are
 recorded with the layout runs.
+
+Release 1.2 (layout run r11) keeps the function, rates and outline above and
+was signed off at its own goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 28 24
+
+   * - Figure
+     - Goal
+     - Measured
+     - Source
+   * - Power
+     - 65.0 mW at most
+     - 62.25 mW (estimate), of which 25.51 mW in the macros' views and
+       24.60 mW the specification's macro figures
+     - layout run r11, sign-off
+   * - Cell area
+     - 8,050 um\ :sup:`2` at most
+     - 7,954.8 um\ :sup:`2`
+     - layout run r11, sign-off
+   * - Setup slack at SS
+     - 30 ps or more
+     - +39.2 ps (estimate)
+     - layout run r11, sign-off
+   * - Hold slack at FF
+     - 8 ps or more
+     - +12.2 ps (estimate)
+     - layout run r11, sign-off
+   * - Blend lanes, workload cycles
+     - 4, at most 26,670
+     - 4, 26,670
+     - ``workload`` run
+   * - Placed cells
+     -
+     - 50,638, 520 of them spare cells
+     - layout run r11, sign-off
+   * - Static IR drop
+     - 3% at most
+     - 2.02%
+     - layout run r11, sign-off
+   * - SLVT share
+     - 28% at most
+     - 4.8%
+     - final netlist of run r11
