@@ -4,128 +4,179 @@ Limmat-ROP is the raster and output-merge slice of a phone GPU. It takes screen-
 one 64x64-pixel bin at a time, rasterizes them into 2x2 quads, tests depth before shading, sends the
 visible quads to the shader cluster, puts the shaded quads back into issue order, blends them into an
 on-chip color buffer and writes each finished bin to the L2 over AXI4. One slice retires one quad per
-cycle at 1.0 GHz. The block is hardened flat on ASAP7, with 54,558 placed cells and ten SRAM macros
+cycle at 1.0 GHz. The block is hardened flat on ASAP7, with 50,638 placed cells and ten SRAM macros
 in an L-shaped outline of 297.0 x 148.5 um whose northeast 148.5 x 74.25 um is left for the texture
 unit.
 
-![Layout of limmat_rop release 1.1, run r10: macros, cells by unit, pins by interface, and the ECO's 11 cells ringed](runs/layout_r10.png)
+![Layout of limmat_rop release 1.2, run r11: macros, cells by unit, pins by interface, the 520 spare cells and the 13 macro clock gates ringed](runs/layout_r11.png)
 
-Release 1.1 is the current release. It fixes the state crossing between the fabric clock and the core
-clock, which in release 1.0 needed `clk` to be faster than `hclk`, as a functional ECO on 1.0's routed
-layout: `clk` may now run anywhere from 100 MHz to 1.0 GHz against `hclk` at 400 MHz, and change
-frequency while the block runs (`runs/layout_r10_eco1.rst`). One `make release` from a clean
-checkout of commit a40841c rebuilt both levels and ended in SIGNOFF PASS on each (release 1.0's with
-29 checks passed and r9's figures, the ECO's with 30 passed, its frozen table, targets and planted
-fault among them), with the project's own checks passing on both layouts; the release bars on the
-ECO's layout (31 passed) and its hand-off views' check passed too (`runs/release_1_1.rst`). Nothing
-is pending in `signoff/pending`.
+Release 1.2 is the current release. It is a new layout of release 1.1's design that takes back power
+and cell area: every SRAM clock pin is driven through a clock gate that opens only in the cycles that
+access the macro (`lp/rtl.patch`), the scan chains are stitched after the clock tree so that chain
+neighbours share a clock leaf, hold is repaired with the kit's hold cells at a margin set from the
+measured gap to sign-off, and the layout carries 520 spare cells for metal-only fixes. It keeps
+release 1.0's outline, pins and pin order, release 1.1's function, and the same work in the same
+cycles. Layout run r11 (`runs/layout_r11_lp.rst`) signed off as the level `limmat_rop_lp` at 62.25 mW
+and 7,954.8 um2 of cells, against 73.73 mW and 8,284.4 um2 in release 1.1, with setup +39.2 ps at SS
+and hold +12.2 ps at FF. One `make release LP_SIGNOFF_ARGS=--record` from a clean checkout of commit
+522c1b1 rebuilt all three levels and ended in SIGNOFF PASS on each (release 1.0 with 29 checks passed
+and r9's figures, release 1.1 with 31 and r10's, release 1.2 with 30, its goals and planted gate fault
+among them), with the project's own checks passing on every layout; the release bars on release 1.2's
+layout (31 passed, record 20 of 20), its views' check and the comparison of its timing models with
+release 1.1's passed too (`runs/release_1_2.rst`, tag v1.2). Nothing is pending in `signoff/pending`.
 
-Release 1.0 (layout run r9, commit 42b768a, tag v1.0, `runs/release_1_0.rst`) stays buildable: its
-RTL, testbench and layout stage scripts are unchanged, `make` rebuilds its database, and `make signoff`
-signs it off again beside the ECO, with r9's figures. Only the sign-off orchestration, the views
-script and the four-state check's bench (which now releases `rst_n` after four `hclk` cycles) changed
-around it, and release 1.0 passed with them. Release 1.1 is tag v1.1.
+The power splits into 12.14 mW of standard cells, 25.51 mW that the macros' views give at their gated
+activity (36.55 mW in release 1.1), and the specification's 24.60 mW for the ten macros, which
+sign-off adds (3.0 mW for each 256x128 macro and 1.2 mW for each register file).
+
+Releases 1.1 (layout run r10, commit a40841c, tag v1.1, `runs/release_1_1.rst`) and 1.0 (layout run
+r9, commit 42b768a, tag v1.0, `runs/release_1_0.rst`) stay buildable: their RTL, testbench, patches and
+layout stage scripts are unchanged, `make` rebuilds their databases, and `make signoff` signs them off
+again beside release 1.2, with their recorded figures. Release 1.1 is release 1.0's layout with the
+state crossing fixed as a functional ECO, so that `clk` may run anywhere from 100 MHz to 1.0 GHz
+against `hclk` (`runs/layout_r10_eco1.rst`).
 
 ## Targets and results
 
-Release 1.1's layout, run r10, is r9 with the ECO's 11 cells added and 7 removed, and gave the same
-figures as r9 below but hold +11.0 ps at FF, 54,572 cells in the final netlist (54,568 in r9), 8,284.4
-um2 of cells and 413,069 um of wire; chain 15 holds 199 flops. Those come from the sign-off run of
-the ECO's level in `make release` on commit a40841c (`runs/layout_r10_eco1.rst`, recorded in
-`runs/signoff.csv` as `limmat_rop_eco1`).
+Release 1.2's figures come from layout run r11, signed off in full by `make signoff-lp` on the layout
+built from commit d9aabf7 (`runs/layout_r11_lp.rst`), and the release run on commit 522c1b1 rebuilt
+the same layout byte for byte from a clean checkout and recorded them in `runs/signoff.csv` as
+`limmat_rop_lp`. Release 1.1's come from layout run r10, the ECO's level in `make release` on commit
+a40841c, and release 1.0's from layout run r9, made by `make signoff` on commit 21123fd, both recorded
+in `runs/signoff.csv`. Slack, power and IR drop rest on the SRAMs' typical-only views, so paths
+through a macro are estimates.
 
-All other figures come from layout run r9 (`runs/layout_r9_outline.rst`, recorded in `runs/signoff.csv`),
-made by `make signoff` on the sources of commit 21123fd in a clean checkout with an empty build folder:
-the RTL frozen at commit 7038572 with the two changes after the freeze that `runs/rtl_freeze.rst`
-lists, and the outline of 52%. Release 1.0 reproduced every figure. Slack, power and IR drop rest on
-the SRAMs' typical-only views, so paths through a macro are estimates.
+| Target | Specification or goal | Release 1.2 (r11) | Release 1.1 (r10) |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 5% OCV | setup +39.2 ps at SS (goal 30 ps), TNS 0, both modes | +55.1 ps |
+| Hold | met at FF | +12.2 ps at FF (goal 8 ps) | +11.0 ps |
+| Power | at most 65.0 mW for release 1.2 | 62.25 mW | 73.73 mW |
+| Cell area | at most 8,050 um2 for release 1.2 | 7,954.8 um2 | 8,284.4 um2 |
+| Same work | four blend lanes, workload in at most 26,670 cycles | 4 lanes, 26,670 cycles | the same |
+| Fabric clock | 400 MHz, asynchronous | timed with the crossings bounded at 1.0 ns; crossings check passes | the same |
+| Uncertainty | 30 ps setup, 8 ps hold | as specified; sdc check passes | the same |
+| Port budgets | prim 550 ps, disp and shd 400 ps, axi 500 ps, AHB 1.25 ns | as specified, from the mean clock arrival; port skew 16.3 ps of the 30 ps allowed | 6.3 ps |
+| Clock insertion for the top | within 10 ps of release 1.1's at the port registers | `clk` +7.8 ps at SS, +5.1 ps at FF; `hclk` +2.0 and +6.5 ps | reference |
+| Modes | functional, scan shift at 100 MHz | both timed at SS, TT and FF (42 of 42 slack items) | the same |
+| Full scan and clock gating | throughout | 16 chains, every flop but the reset synchronizer's and the 40 spare flops; 124 clock gates, 13 of them on the macros | 111 clock gates |
+| Size | about 50,000 placed cells, ten macros | 50,638 placed cells, 520 of them spares (43,306 after synthesis) | 54,562 |
+| Outline | 52% starting utilization, die at most 44,105 um2 | 1.0's outline, 44,104.5 um2, pins and pin order unchanged (frozen check) | the same |
+| SLVT share | at most 28% of cells | 4.8% | 7.0% |
+| Routing layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; grid to M9 | the same |
+| Static IR drop | at most 3% per rail | 2.02% at 62.25 mW | 2.27% at 73.73 mW |
+| Stall and broadcast | closed with no multicycle or false path | no exception on either; the 8 exceptions are the clock crossings, `rst_n` and the `scan_en` case analysis | the same |
+| In-bin fill rate | at least 90% of the lanes' peak | 96.1% (961 quads per 1000 cycles; 874 over the whole run) | the same |
+| DRC, LVS, routing | clean | 0 markers outside the kit's stock set, LVS clean, 0 router violations | the same |
 
-| Target | Specification | Measured (r9) |
+Where the power and area went, from the final netlists and sign-off's power tables (`make census`):
+
+| Class | r10 cells | r10 um2 | r10 mW | r11 cells | r11 um2 | r11 mW |
+|---|---|---|---|---|---|---|
+| Flops | 10,970 | 4,000 | 4.55 | 10,970 | 4,000 | 4.54 |
+| Logic, clock gates included | 31,667 | 3,262 | 3.63 | 32,275 | 3,327 | 3.64 |
+| Spare cells | 0 | 0 | 0 | 520 | 57 | 0.04 |
+| Hold buffers | 6,716 | 532 | 0.55 | 2,327 | 145 | 0.20 |
+| Other repair and port buffers | 4,135 | 309 | 0.99 | 3,501 | 253 | 0.88 |
+| Clock tree | 1,074 | 182 | 2.85 | 1,045 | 173 | 2.84 |
+| Macros, by their views | 10 | 10,674 | 36.55 | 10 | 10,674 | 25.51 |
+| Macros, the specification's figures | | | 24.60 | | | 24.60 |
+| Total | 54,572 | 8,284 of cells | 73.73 | 50,648 | 7,955 of cells | 62.25 |
+
+Hold buffers on scan links alone fell from 4,393 to 452. The macros are clocked in 50% (color banks),
+57% (depth banks), 89% (reorder reads) and 85% (reorder writes) of the workload's cycles.
+
+The specification's four timing risks, worst setup path at SS, timed on each run's sign-off parasitics
+in a session of our own (`make timing-excerpt`; see the specification's timing section for what closes
+each):
+
+| Risk | r11 | r10 |
 |---|---|---|
-| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 5% OCV | setup slack +55.1 ps at SS, TNS 0, in both modes |
-| Hold | met at FF as well | hold slack +11.4 ps at FF |
-| Fabric clock | 400 MHz, asynchronous | timed with the crossings bounded at 1.0 ns; crossings check passes |
-| Uncertainty | 30 ps setup, 8 ps hold | as specified in the constraints; sdc check passes |
-| Port budgets | prim 550 ps, disp and shd 400 ps, axi 500 ps, AHB 1.25 ns | as specified, from the mean clock arrival; port skew 6 ps of the 30 ps allowed |
-| Modes | functional, scan shift at 100 MHz | both timed at SS, TT and FF (42 of 42 slack items) |
-| Full scan and clock gating | throughout | 16 chains, every flop but the reset synchronizer's, shift checked through every chain; 111 clock gates |
-| Size | about 50,000 placed cells, ten macros | 54,558 placed cells (43,331 after synthesis), `BLEND_LANES` = 4 |
-| Starting utilization | 52% | 51.94% at a side of 148.50 um; die 44,104.5 um2 against the 44,105 allowed |
-| SLVT share | at most 28% of cells | 7.0% |
-| Routing layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; grid to M9 |
-| Static IR drop | at most 3% per rail | 2.27% at 73.7 mW |
-| Stall and broadcast | closed with no multicycle or false path | no exception on either; the 8 exceptions are the clock crossings, `rst_n` and the `scan_en` case analysis |
-| In-bin fill rate | at least 90% of the lanes' peak | 96.1% (961 quads per 1000 cycles; 874 over the whole run) |
-| Backpressure run | no lost, duplicated or reordered quad, images bit-exact | passes, on the RTL and on both netlists |
-| DRC, LVS, routing | clean | 0 markers outside the kit's stock set, LVS clean, 0 router violations |
+| Stall fan-out to every load; to the clock-gate enables | +229.5, +301.1 ps | +303.7, +379.7 ps |
+| Depth loop, SRAM to compare to select | +82.1 ps | +83.6 ps |
+| Toward the notch and the resolve edge (resolve to `axi_*`, dispatch to `disp_*`, color banks to the beat register) | +142.5, +209.9, +470.5 ps | +159.0, +188.7, +407.6 ps |
+| Coefficient broadcast (setup to raster, fine copy to the pixel evaluators) | +62.3, +52.0 ps | +70.0, +86.8 ps |
 
-The specification's four timing risks, worst setup path at SS in r9 (timed on the sign-off run's
-own parasitics in a session of our own, which reads up to about 5 ps below sign-off; see the
-specification's timing section for what closes each):
-
-| Risk | Worst path | Slack |
-|---|---|---|
-| Stall fan-out to the enables | `u_stall.g_copy[2].copy_q` to `u_depth.g_slice[0].u_slice.new_q[67]`; to a clock-gate enable, `g_copy[1]` to `u_raster_fine.u_gate_bin` | +303.7 ps, +379.7 ps |
-| Depth loop, SRAM to compare to select | D2 `rd_out[77]` to D1 `wd_in[78]` | +83.6 ps |
-| Dispatch and blend toward the notch against the color banks toward resolve | `u_resolve.axi_wdata[225]` to `axi_wdata[225]`; `u_dispatch.disp_data[30]` to `disp_data[30]`; C0 `rd_out[51]` to `u_color.beat_data[51]` | +159.0, +188.7, +407.6 ps |
-| Coefficient broadcast across the rasterizer | `u_setup.out_edge_rise[52]` to `u_raster_coarse.coef_edge_reach_q[80]`; `u_raster_fine.depth_dx_q[18]` to `g_pixel[9].u_pixel.depth_sum_q[32]` | +70.0, +86.8 ps |
+The macros' clock gate enables, timed the same way on r11, have +76.1 ps or more.
 
 ## Closed and open
 
 Closed: the specification and review tables (with the six cases of the second review, the ten
-findings on the floorplan at 148.50 um and the six on the 1.1 crossing), the Murphi models of the
-reorder protocol, the stall pipeline and the state crossing, the RTL, the reference model and the
-eleven-run testbench with 99.9% line and 99.1% branch coverage and every drawn mutant caught, the RTL's
-assertions in all eleven runs, the constraints of both modes, the flow from synthesis to GDS at the
-outline of 52%, the full sign-off with nothing pending, and the hand-off views with their check.
-For release 1.1: the crossing patch and the twelfth run (`eco/`), the ECO flow on the released
-layout, the ECO's own sign-off configuration with its frozen table, targets and planted fault, and the
-sign-off of both levels side by side.
+findings on the floorplan at 148.50 um, the six on the 1.1 crossing, and the six plus nine on the
+release 1.2 plan), the Murphi models of the reorder protocol, the stall pipeline and the state
+crossing, the RTL, the reference model and the testbench (twelve runs, 99.9% line and 99.1% branch
+coverage, every drawn mutant caught), the RTL's assertions in every run, the constraints of both
+modes, the flow from synthesis to GDS at the outline of 52%, the full sign-off of all three levels
+with nothing pending, and the hand-off views with their check. For release 1.2: the gated macro
+clocks with their assertions and planted fault (`lp/`), the new level's flow with spare cells,
+leaf-ordered chains, hold cells and flavour swaps (`flow/lp/`), its own checks (macro clock pins
+through their gates, port-register insertion against release 1.1, spare flops named off the chains),
+and the comparison of its timing models with release 1.1's.
 
 Nothing is pending in `signoff/pending`.
 
 Weak points, written down so that they are not mistaken for closed:
 
+- Power recovery after routing gave almost nothing: sizing down at global route found no path above
+  its 45 ps floor, and the flavour swaps change only leakage, which is small at the typical corner
+  where power is counted (`runs/layout_r11_lp.rst`).
+- The macro gates are hung by 1.0's arrival tuning at the macro pin, not by the slack of their
+  enables, which the plan's review asked for; the enables kept +76.1 ps or more.
+- A clock gate left open is seen only by the wrapper assertions, not by the bench's scoreboard, and
+  none of the sign-off's drawn mutants fell in the new enables. The sign-off's bench evaluates the
+  assertions (its fault run failed on `a_clock_on_access`), and so do the assertion runs
+  (`make lp-asserts`).
+- `clk`'s port registers are clocked 7.8 ps later than in release 1.1 at SS, within the 10 ps that the
+  top's balanced tree allows but close to it, and port skew rose from 6.3 to 16.3 ps of the 30 ps
+  allowed.
+- The timing models moved with the new placement: the ports still meet the interface budgets, but
+  the arcs differ from release 1.1's by up to 262 ps on `ahb_*` (clock to output of `ahb_hrdata` at
+  SS) and up to 80 ps on the other interfaces, and the models' clock insertion by up to 21 ps. A top
+  that used 1.1's arcs with less margin than the budgets must time again (`doc/integration.rst`).
+- Hold has 12.2 ps of margin at FF, on input port paths into `u_prim_in` whose port buffer drives
+  about 100 um of wire; the flow's own extraction read those 2 to 3 ps lower than sign-off.
 - Release 1.1 asks the top to hold `rst_n` low for at least four `hclk` cycles while `hclk` runs, at
   power-up and after scan too (`doc/integration.rst`).
-- The ECO chooses what to copy by comparing the two synthesized netlists in 2,048 random patterns;
-  the final netlist is then proved by the sign-off's equiv check. A formal run of the equivalence
-  tool on the ECO's netlist ended inconclusive and is not used.
-- Registers whose reset the ECO changed keep their release names, type suffix included.
+- Release 1.1's ECO chose what to copy by comparing the two synthesized netlists in 2,048 random
+  patterns; the final netlist was then proved by the sign-off's equiv check. Registers whose reset
+  the ECO changed keep their release names, type suffix included, in every later release.
 - A mix of two register sets can't appear in zero-delay simulation, so the bench sees release 1.0's
-  fault as a lost or stale set; the crossing model's invariant is checked in simulation by an RTL
-  assertion. `state_crossing` accepts any whole register state written during a burst for a bin drawn
-  at once, and has no fabric reset that starts after a core reset while the resend is in flight.
-- The ECO flow can't add a clock gate or remove an endpoint that is not a register.
-- Hold has 11 ps of margin at FF (11.0 ps in r10, on a released path that the ECO's repair may not
-  touch; 11.4 ps on scan links in r9).
+  crossing fault as a lost or stale set; an RTL assertion checks the crossing model's invariant.
+  `state_crossing` accepts any whole register state written during a burst for a bin drawn at once,
+  and has no fabric reset that starts after a core reset while the resend is in flight.
+- The ECO flow of release 1.1 can't add a clock gate or remove an endpoint that is not a register.
 - Dispatch backpressure is a quad held at the port. With the port register empty, `disp_ready` low
   stalls nothing, so that `disp_valid` never waits for `disp_ready`; the freeze within three cycles
   counts from a refused quad, not from `disp_ready` falling alone (`doc/spec.rst`, stall).
 - The sign-off DRC deck samples 90 of the die's 450 windows.
-- The sign-off's RTL check is not a full proof: 526 of 35,267 compare points, at the register files'
-  read and write enables, rest on 20,000 random cycles.
+- The sign-off's RTL check is not a full proof: the compare points at the register files' read and
+  write enables rest on 20,000 random cycles.
 - IR drop is taken with ideal supplies over the M9 pins, not at bump positions.
 - The equivalence check that CI runs on the placed netlist uses weakened settings (`tools/README.rst`);
-  the sign-off's own equivalence and RTL checks passed in full on r9 and on r10.
+  the sign-off's own equivalence and RTL checks passed in full on r9, r10 and r11.
 - A guard in `rop_color` for a reorder entry of a fourth kind can't be reached from the ports, so a
   mutant there would survive if it is drawn.
 - The assertion runs in CI draw their own random stimulus, so they are not the same cycles as the
   sign-off bench's runs.
 - The timing models are checked on a sample of 61 ports, and `rst_n` is left out of that comparison
   (`doc/integration.rst`).
+- A comment in `constraints/common.sdc` still says that `rst_n` reaches only the reset synchronizer;
+  since release 1.1 it also feeds the `rst_n` synchronizer on `hclk`. The file is an input of every
+  timed stage of releases 1.0 and 1.1, so it is left as released.
 
-## Release 1.1 and release 1.0
+## Views for the top
 
-Release 1.1 changes the block's behaviour only in the state crossing, and its ports, pins, outline,
-placement and clock tree are 1.0's (the ECO's frozen check). It adds one requirement for the top: hold
-`rst_n` low for at least four `hclk` cycles while `hclk` runs, and it drops 1.0's rule that `clk` be
-faster than `hclk`. Its views passed the same check as 1.0's, the timing models within 2.18 ps of flat
-timing.
+Release 1.2 keeps the block's footprint, ports, pin shapes and pin order (its frozen check against
+release 1.0's final layout), its function at the ports, and its clock insertion at the port registers
+within 10 ps of release 1.1's, so a top built for release 1.1 takes its views without rebalancing its
+tree. Its ports meet the interface budgets, but its timing models' arcs moved with the new placement
+(up to 262 ps on `ahb_*`), so a top that timed against 1.1's arcs rather than the budgets must time
+again; the differences are in the integration notes. Release 1.1
+asks the top to hold `rst_n` low for at least four `hclk` cycles while `hclk` runs, and dropped 1.0's
+rule that `clk` be faster than `hclk`.
 
-The top owner takes these views from `build/limmat_rop_eco1/views/` for release 1.1, written by
-`make release` from a clean checkout, which signs both levels off first. Release 1.0's views come the
-same way from `build/limmat_rop/views/` with `make views`:
+The top owner takes the views of release 1.2 from `build/limmat_rop_lp/views/`, written by `make
+release` from a clean checkout, which signs every level off first. Release 1.1's come the same way
+from `build/limmat_rop_eco1/views/`, and release 1.0's from `build/limmat_rop/views/` with `make views`:
 
 | File | Contents |
 |---|---|
@@ -154,22 +205,34 @@ testbench runs in the simulator with the RTL's assertions on, and the tests of t
 scripts, each on its bad input. For release 1.1 it then runs the patched copy's twelve runs with
 coverage and mutants through the sign-off command, the twelve runs with the assertions on, their
 test on release 1.0's crossing, and the ECO on the GDS with its endpoint check and that check's test.
-From a clean clone with an empty HOME it took 18 minutes on 4 cores (24 steps, commit a40841c).
+For release 1.2 it runs its patched copy's twelve runs with coverage and mutants, the runs with the
+assertions on and their test on the depth gate's fault, the new level's flow through placement with
+the early sign-off, and the tests of the new level's checks. From a clean clone with an empty HOME
+it took 35 minutes (32 steps, commit 522c1b1), run beside the release.
 
-`make signoff` rebuilds both levels from a clean checkout: release 1.0's layout to GDS, then the ECO
-on it (`make eco`). It then signs the two off side by side, four threads each: the sign-off command in
-full with `signoff/limmat_rop.toml` and with `signoff/limmat_rop_eco1.toml`, and the project's own
-checks on each level's layout: scan shift through every chain, floorplan and utilization over the L,
-clock skew and insertion delay, the cell mix with the SLVT share, and the four-state check on the
-final netlist. It takes about 80 minutes on 8 cores. `make views` writes the hand-off views of 1.0
-into `build/limmat_rop/views/` and checks them (see above). `make release` runs `make signoff`, then,
-on the ECO's layout, the sign-off command's release bars beside the views with their check and the
-check's test on broken views. `make eco` runs the ECO alone: it applies `eco/rtl.patch` and
-`eco/tb.patch` to a copy under `build/limmat_rop_eco1/src`, synthesizes it, and brings the changed
-cones into 1.0's routed database in four stages, in about 3 minutes (`doc/eco.rst`). `make timing-excerpt` quotes a sign-off run's worst
-paths and times the four timing risks, `make congestion-map` draws the global route's congestion, and
+`make signoff` rebuilds all three levels from a clean checkout: release 1.0's layout to GDS, the ECO
+on it (`make eco`), and release 1.2's own layout (`make lp-gds`). It then signs the three off side by
+side, four threads each: the sign-off command in full with `signoff/limmat_rop.toml`,
+`signoff/limmat_rop_eco1.toml` and `signoff/limmat_rop_lp.toml`, and the project's own checks on each
+level's layout: scan shift through every chain, floorplan and utilization over the L, clock skew and
+insertion delay (for release 1.2 also against release 1.1's at the port registers), the macro clock
+pins through their gates (release 1.2), the cell mix with the SLVT share, and the four-state check on
+the final netlist. `make signoff-lp` signs off release 1.2's level alone, in about an hour on four
+threads. `make release` runs `make signoff`, then, on release 1.2's layout, the sign-off command's
+release bars beside the views with their check, the check's test on broken views, and the comparison
+of the timing models with release 1.1's (`make compare-views`).
+
+`make lp-gds` builds release 1.2's level alone in `build/limmat_rop_lp`, in about 5 minutes after its
+synthesis: it applies `eco/rtl.patch`, `eco/tb.patch` and `lp/rtl.patch` to a copy under
+`build/limmat_rop_lp/src`, synthesizes it, and runs stages 1 to 6 with release 1.0's scripts and the
+rest from `flow/lp/` (`doc/recovery.rst`, the specification's Release 1.2 layout section). `make eco`
+runs release 1.1's ECO alone, in about 3 minutes (`doc/eco.rst`). `make timing-excerpt` quotes a
+sign-off run's worst paths and times the four timing risks, `make census` counts a layout's cells,
+area and power by class, `make congestion-map` draws the global route's congestion, and
 `make layout-picture RUN=rN` draws the layout by unit (`make eco-picture RUN=rN` with the ECO's cells
-ringed). `make model` runs the Murphi models outside CI (package `rumur`). The build folder is best a link to a folder under /var/cache.
+ringed, `make lp-picture RUN=rN` with release 1.2's spare cells and macro gates ringed). `make model`
+runs the Murphi models outside CI (package `rumur`). The build folder is best a link to a folder
+under /var/cache.
 
 The design is flat, so the sign-off's flat timing across a hierarchy does not apply.
 
@@ -187,5 +250,6 @@ KLayout and `rumur` are the open tools that the flow and the checks also use.
 - [doc/integration.rst](doc/integration.rst): integration notes
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
 - [doc/eco.rst](doc/eco.rst): the release 1.1 ECO plan
+- [doc/recovery.rst](doc/recovery.rst): the release 1.2 plan and its outcome
 - [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models
 - [runs/runs.rst](runs/runs.rst): the layout runs, with a record of each run that decided something
