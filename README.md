@@ -159,6 +159,9 @@ Weak points, written down so that they are not mistaken for closed:
   sign-off bench's runs.
 - The timing models are checked on a sample of 61 ports, and `rst_n` is left out of that comparison
   (`doc/integration.rst`).
+- Release 1.2's stage scripts in `flow/lp/` repeat parts of release 1.0's (scan stitch, clock tree,
+  fill, detailed route), because 1.0's scripts are inputs of its stages and stay byte for byte as
+  released.
 - A comment in `constraints/common.sdc` still says that `rst_n` reaches only the reset synchronizer;
   since release 1.1 it also feeds the `rst_n` synchronizer on `hclk`. The file is an input of every
   timed stage of releases 1.0 and 1.1, so it is left as released.
