@@ -211,7 +211,8 @@ test on release 1.0's crossing, and the ECO on the GDS with its endpoint check a
 For release 1.2 it runs its patched copy's twelve runs with coverage and mutants, the runs with the
 assertions on and their test on the depth gate's fault, the new level's flow through placement with
 the early sign-off, and the tests of the new level's checks. From a clean clone with an empty HOME
-it took 35 minutes (32 steps, commit 522c1b1), run beside the release.
+it took 25 minutes on 4 cores (32 steps, commit c7f8dbc), and 35 minutes on commit 522c1b1 beside the
+release run.
 
 `make signoff` rebuilds all three levels from a clean checkout: release 1.0's layout to GDS, the ECO
 on it (`make eco`), and release 1.2's own layout (`make lp-gds`). It then signs the three off side by
