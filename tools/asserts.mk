@@ -82,3 +82,28 @@ test-lp-asserts: lp-src
 	else echo "test-lp-asserts FAIL: exit $$status, without a failure of the depth banks' a_clock_on_access"; exit 1; fi
 
 .PHONY: lp-asserts test-lp-asserts
+
+# Release 1.3's twelve runs on its patched copy, with the RTL's assertions on, and release 1.2's RTL under
+# release 1.3's bench: the bin_order run must fail on the clear that reaches the drain at resolve beat 511
+# (bin 28 keeps bin 27's colour), which is what the change mends.
+eco2-asserts: eco2-src
+	@poppy --version | grep -q '^$(SIM_VERSION) ' || { echo "eco2-asserts: the simulator is not $(SIM_VERSION)"; exit 1; }
+	@$(ASSERTS_RUN) --design design_eco2.json --out $(ECO2_BUILD)/asserts/runs
+
+ECO2_ASSERTS_CASE = tests/faults/eco2_sweep_carry.patch
+ECO2_ASSERTS_CASE_DIR = $(ECO2_BUILD)/asserts/case
+ECO2_CASE_FAILURE := BENCH FAIL cycle [0-9]*: bin (28,8) pixel .* got 3c3c3c3c expected c3a55ac3
+
+test-eco2-asserts: eco2-src
+	@rm -rf $(ECO2_ASSERTS_CASE_DIR) && mkdir -p $(ECO2_ASSERTS_CASE_DIR)/$(ECO2_BUILD)
+	@cp -r $(ECO2_SRC) $(ECO2_ASSERTS_CASE_DIR)/$(ECO2_BUILD)/
+	@patch -s -p1 --no-backup-if-mismatch -d $(ECO2_ASSERTS_CASE_DIR) < $(ECO2_ASSERTS_CASE)
+	@$(ASSERTS_RUN) --design design_eco2.json --root $(ECO2_ASSERTS_CASE_DIR) --run test=bin_order \
+	  --out $(ECO2_ASSERTS_CASE_DIR)/runs > $(ECO2_ASSERTS_CASE_DIR)/summary.log 2>&1; status=$$?; \
+	cat $(ECO2_ASSERTS_CASE_DIR)/summary.log; \
+	if [ $$status -eq 1 ] && grep -q '^asserts test=bin_order FAIL' $(ECO2_ASSERTS_CASE_DIR)/summary.log \
+	  && grep -q '^  $(ECO2_CASE_FAILURE)' $(ECO2_ASSERTS_CASE_DIR)/summary.log; then \
+	  echo "test-eco2-asserts pass: release 1.2's RTL fails bin_order on the clear at resolve beat 511"; \
+	else echo "test-eco2-asserts FAIL: exit $$status, without the failure of bin 28"; exit 1; fi
+
+.PHONY: eco2-asserts test-eco2-asserts
