@@ -204,50 +204,58 @@ ECO_LEVEL = BUILD=$(ECO_BUILD) FINAL_STAGE=e4_final SIGNOFF_CONFIG=signoff/$(TOP
   SIGNOFF_ARGS='$(ECO_SIGNOFF_ARGS)' LEVEL_LIMITS=$(ECO_LIMITS) FLOORPLAN_REPORTS=$(REPORTS_DIR) \
   RTL_FILES="$$({ echo $(ECO_SRC)/rtl/rop_pkg.sv; ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | grep -v -x $(ECO_SRC)/rtl/rop_pkg.sv; } | tr '\n' ' ')"
 
-# Every level: the release's layout, the ECO on it and release 1.2's own layout, then the three
-# sign-offs side by side with NUM_CORES threads each, each with its own log and verdict
+# Every level: release 1.0's layout, the ECO on it, release 1.2's own layout and release 1.3's change on
+# it, then the four sign-offs side by side with SIGNOFF_JOBS threads each, so that together they hold no
+# more threads than the machine's cores, each with its own log and verdict
 SIGNOFF_LEVEL_LOG = $(1)/signoff_level.log
+SIGNOFF_JOBS ?= 3
 
 signoff:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds || { echo "signoff: no GDS of $(TOP) to judge"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco || { echo "signoff: no ECO layout to judge"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lp-gds || { echo "signoff: no layout of $(TOP)_lp to judge"; exit 1; }
-	@echo "== signoff of $(TOP), $(TOP)_$(ECO_NAME) and $(TOP)_lp side by side, $(NUM_CORES) threads each"
-	@rm -f $(BUILD)/signoff_level.status $(ECO_BUILD)/signoff_level.status $(LP_BUILD)/signoff_level.status; \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-level > $(call SIGNOFF_LEVEL_LOG,$(BUILD)) 2>&1; \
-	  echo $$? > $(BUILD)/signoff_level.status; } & \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL) signoff-level \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco2 || { echo "signoff: no layout of $(TOP)_eco2 to judge"; exit 1; }
+	@echo "== signoff of $(TOP), $(TOP)_$(ECO_NAME), $(TOP)_lp and $(TOP)_eco2 side by side, $(SIGNOFF_JOBS) threads each"
+	@rm -f $(BUILD)/signoff_level.status $(ECO_BUILD)/signoff_level.status $(LP_BUILD)/signoff_level.status \
+	  $(ECO2_BUILD)/signoff_level.status; \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) NUM_CORES=$(SIGNOFF_JOBS) signoff-level \
+	  > $(call SIGNOFF_LEVEL_LOG,$(BUILD)) 2>&1; echo $$? > $(BUILD)/signoff_level.status; } & \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL) NUM_CORES=$(SIGNOFF_JOBS) signoff-level \
 	  > $(call SIGNOFF_LEVEL_LOG,$(ECO_BUILD)) 2>&1; echo $$? > $(ECO_BUILD)/signoff_level.status; } & \
 	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_SIGNOFF_LEVEL) SIGNOFF_STEPS='$(LP_SIGNOFF_STEPS)' \
-	  signoff-level > $(call SIGNOFF_LEVEL_LOG,$(LP_BUILD)) 2>&1; echo $$? > $(LP_BUILD)/signoff_level.status; } & \
+	  NUM_CORES=$(SIGNOFF_JOBS) signoff-level > $(call SIGNOFF_LEVEL_LOG,$(LP_BUILD)) 2>&1; \
+	  echo $$? > $(LP_BUILD)/signoff_level.status; } & \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_SIGNOFF_LEVEL) SIGNOFF_STEPS='$(ECO2_SIGNOFF_STEPS)' \
+	  NUM_CORES=$(SIGNOFF_JOBS) signoff-level > $(call SIGNOFF_LEVEL_LOG,$(ECO2_BUILD)) 2>&1; \
+	  echo $$? > $(ECO2_BUILD)/signoff_level.status; } & \
 	wait; \
 	failed=0; \
-	for level in $(BUILD) $(ECO_BUILD) $(LP_BUILD); do \
+	for level in $(BUILD) $(ECO_BUILD) $(LP_BUILD) $(ECO2_BUILD); do \
 	  echo "== level $$level"; grep -E '^(== |SIGNOFF |failed:|[0-9]+ passed)' $$level/signoff_level.log; \
 	  [ "$$(cat $$level/signoff_level.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of 3 levels failed"; \
+	echo "signoff: $$failed of 4 levels failed"; \
 	[ $$failed -eq 0 ]
 
-# Release: the full sign-off of every level, then, on release 1.2's layout, the sign-off command's
+# Release: the full sign-off of every level, then, on release 1.3's layout, the sign-off command's
 # release bars beside the hand-off views with their check and its test, and the comparison of its timing
-# models with release 1.1's, each step run even when one before it failed, with a count at the end
+# models with release 1.2's, each step run even when one before it failed, with a count at the end
 release:
 	@passed=0; failed=0; failures=""; \
 	echo "== release signoff"; start=$$(date +%s); \
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff; then passed=$$((passed + 1)); result=pass; \
 	else failed=$$((failed + 1)); failures="$$failures signoff"; result=FAIL; fi; \
 	echo "== release signoff $$result in $$(( $$(date +%s) - start )) s"; \
-	echo "== release signoff-release and views of $(TOP)_lp, side by side"; start=$$(date +%s); \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_SIGNOFF_LEVEL) $(PINNED_LAYOUT_LP) signoff-release \
-	  > $(LP_BUILD)/release_signoff.log 2>&1; echo $$? > $(LP_BUILD)/release_signoff.status; } & \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_SIGNOFF_LEVEL) $(PINNED_LAYOUT_LP) views test-check-views \
-	  compare-views test-compare-views \
-	  > $(LP_BUILD)/release_views.log 2>&1; echo $$? > $(LP_BUILD)/release_views.status; } & \
+	echo "== release signoff-release and views of $(TOP)_eco2, side by side"; start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_SIGNOFF_LEVEL) $(PINNED_LAYOUT_ECO2) signoff-release \
+	  > $(ECO2_BUILD)/release_signoff.log 2>&1; echo $$? > $(ECO2_BUILD)/release_signoff.status; } & \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_SIGNOFF_LEVEL) $(PINNED_LAYOUT_ECO2) views test-check-views \
+	  compare-views-eco2 test-compare-views \
+	  > $(ECO2_BUILD)/release_views.log 2>&1; echo $$? > $(ECO2_BUILD)/release_views.status; } & \
 	wait; \
-	tail -3 $(LP_BUILD)/release_signoff.log; grep -E '^(check|note|views|compare)' $(LP_BUILD)/release_views.log | tail -30; \
+	tail -3 $(ECO2_BUILD)/release_signoff.log; grep -E '^(check|note|views|compare)' $(ECO2_BUILD)/release_views.log | tail -30; \
 	for step in release_signoff release_views; do \
-	  if [ "$$(cat $(LP_BUILD)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  if [ "$$(cat $(ECO2_BUILD)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	echo "== release signoff-release and views in $$(( $$(date +%s) - start )) s"; \
@@ -466,3 +474,7 @@ include lp/checks.mk
 include lp/bench.mk
 include lp/views.mk
 include lp/census.mk
+include eco2/eco2.mk
+include tools/eco2.mk
+include eco2/checks.mk
+include eco2/views.mk
