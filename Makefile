@@ -142,13 +142,16 @@ bench:
 # on to the GDS and the tests of the own checks, then the ECO's bench with its coverage and mutants, its
 # assertion runs and their test, and the ECO on the GDS with its endpoint check and that check's test,
 # then release 1.2's bench, coverage, mutants and assertion runs, its flow through placement with the
-# early sign-off, and the tests of its own checks, each run even when one before it failed, with a count
-# at the end
+# early sign-off, and the tests of its own checks, then release 1.3's bench, coverage, mutants and
+# assertion runs with release 1.2's RTL failing its new case, release 1.2's layout to the end and the
+# change on it with its proofs, and the spare check with its test, each run even when one before it
+# failed, with a count at the end
 CI_STEPS := tool-versions bench xcheck test-xcheck place equiv early check-floorplan test-check-floorplan test-flow-checks \
   test-netlist-report gds test-scan-shift test-check-utilization test-check-clocks asserts test-asserts \
   test-congestion-map test-timing-excerpt eco-bench eco-asserts test-eco-asserts eco test-eco-check \
   lp-bench lp-asserts test-lp-asserts lp-place lp-early test-check-macro-gates test-lp-scan-shift \
-  test-check-clocks-reference
+  test-check-clocks-reference eco2-bench eco2-asserts test-eco2-asserts lp-gds eco2 test-eco2-changed-points \
+  eco2-check-spares test-check-spares
 
 flow-ci: place equiv early check-floorplan test-check-floorplan test-flow-checks test-netlist-report
 
@@ -356,7 +359,8 @@ layout-picture: $(BUILD)/$(FINAL_STAGE).odb.sha scripts/layout_picture.py
 
 # Tests of the sign-off scripts, each on its bad input
 test-signoff-checks: test-scan-shift test-check-utilization test-check-clocks test-netlist-report test-check-views \
-  test-check-macro-gates test-check-clocks-reference test-lp-scan-shift test-lp-check-floorplan test-compare-views
+  test-check-macro-gates test-check-clocks-reference test-lp-scan-shift test-lp-check-floorplan test-compare-views \
+  test-check-spares test-eco2-changed-points
 
 clean-flow:
 	rm -rf $(BUILD)

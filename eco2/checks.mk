@@ -36,6 +36,9 @@ signoff-eco2:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_SIGNOFF_LEVEL) SIGNOFF_STEPS='$(ECO2_SIGNOFF_STEPS)' \
 	  $(PINNED_LAYOUT_ECO2) signoff-level
 
+eco2-check-spares:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_SIGNOFF_LEVEL) check-spares
+
 # Spare cells used and unused, on the final database of the level in BUILD
 check-spares: $(BUILD)/$(FINAL_STAGE).odb.sha
 	@mkdir -p $(LOG_DIR)
@@ -61,4 +64,4 @@ test-check-spares: $(LP_BUILD)/17_final.odb.sha $(ECO2_BUILD)/$(ECO2_FINAL_STAGE
 	$(call spares_case,released_dont_touch,$(ECO2_BUILD)/$(ECO2_FINAL_STAGE).odb,CHECK_SPARES_RELEASE=spare_g26_ao22_2,spare_g26_ao22_2: not don.t-touch); \
 	exit $$failed
 
-.PHONY: signoff-eco2 check-spares test-check-spares
+.PHONY: signoff-eco2 eco2-check-spares check-spares test-check-spares

@@ -109,7 +109,10 @@ $(ECO2_BUILD)/20_final.gds: $(ECO2_BUILD)/20_final.odb.sha $(call eco2_hash,flow
 	  || { tail -20 $(ECO2_LOGS)/gds.log; exit 1; }
 	@tail -1 $(ECO2_LOGS)/gds.log
 
-eco2: $(ECO2_BUILD)/20_final.gds $(ECO2_BUILD)/20_final_shift.stamp
+# The layout with its timing in both modes, and the proofs that name the changed endpoint and that the
+# starting layout is release 1.2's design
+eco2: $(ECO2_BUILD)/20_final.gds $(ECO2_BUILD)/20_final_shift.stamp $(ECO2_BUILD)/changed_points.stamp \
+  $(ECO2_BUILD)/start_equiv.stamp
 	@for report in 20_final 20_final_shift; do \
 	  echo "$$report: $$(grep -E '^(setup|hold)_(wns|tns)_ps' $(ECO2_REPORTS)/$$report.txt | tr '\n' ' ')"; done
 	@grep -E '^(spares_used|nets_changed|used|moved)' $(ECO2_REPORTS)/18_spare_edit.txt
