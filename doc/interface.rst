@@ -712,7 +712,12 @@ Where requests meet
        previous bin is running, at any beat
      - Resolve writes the previous bin's image. The new bin's first blend
        sees its own clear color in every pixel, and its first depth test its
-       own clear depth.
+       own clear depth. Releases 1.0 to 1.2 break this at beat 511: a start
+       that reaches the drain while resolve waits at beat 511, or in the
+       cycle that it reads beat 511, leaves every color word but the last
+       with the previous bin's colors. Release 1.3 meets it at every beat,
+       and the integration notes say how a top that keeps an older release
+       avoids the case.
    * - A bin start without ``clear`` after a resolve
      - The new bin's first blend waits until resolve has read its last word
        and blends onto the previous bin's image.

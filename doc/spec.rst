@@ -268,7 +268,12 @@ The clear of the color buffer is merged with resolve. When the drain reaches
 the next bin start with its clear flag while resolve is running, it pops that
 bin's back copy, and each word that resolve reads after that point is cleared
 with that copy's clear color in the idle bank pair one cycle later. The words
-read before it are swept with the same color after resolve ends. The depth
+read before it are swept with the same color after resolve ends. The sweep
+runs from word 0 up to the word of the last beat read, (beat + 1) / 2 words
+for a clear that arrives at beat ``resolve_beat``, and the sum is taken in ten
+bits, so that a clear at beat 511 sweeps all 256 words. Releases 1.0 to 1.2
+took it in nine bits, where beat 511 wraps the end to word 0 and nothing is
+swept (Release 1.3 change). The depth
 clear takes its value from the bin-start marker itself, so both clears use
 the new bin's values whichever beat resolve has reached. A clear
 with no resolve running writes all four banks in 256 cycles. The drain of bin
@@ -962,6 +967,27 @@ tree is built, so that a fix can use a flop without a new clock branch. The
 gates and ties are don't-touch through repair and fill, and the flops stay
 off the scan chains. Every spare is named ``spare_gNN_<kind>``.
 
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 makes the sweep end's carry (Reorder, blend and color) in release
+1.2's routed layout, with its spare cells and metal alone, as the level
+``limmat_rop_eco2`` in ``build/limmat_rop_eco2``. A proof between release
+1.2's synthesis and a synthesis of the changed RTL finds the one endpoint
+that differs, the next state of ``sweep_end[8]``, out of 24,144 compare
+points. Before the change, sweep_end[8] loads ``!resolve_active`` when a clear
+reaches the drain. After it, the flop loads ``!resolve_active | (resolve_beat
+== 511)``. One spare ``AO22x1`` (``spare_g26_ao22_2``, about 69 um south of
+the color unit's registers, since no group stands in the upper arm) takes the
+carry into ``resolve_beat[8]`` and ``resolve_beat[8]``, which the beat counter
+already has, on one AND, and a copy of ``!resolve_active`` on both pins of the
+other. That copy already runs south past the group to the resolve logic, so
+the flop's own output, which drives the color banks' clock gate enables,
+carries no new load. No cell is added, removed, moved or resized, and the
+clock trees, scan chains, fill and ties stay as they are. Six nets are routed
+again: the gate's three inputs, its output, the old input's net and the
+group's tie net. Layout run r12 records the attempts and figures.
+
 Verification
 ------------
 
@@ -1035,7 +1061,13 @@ may take it and that the core takes it only while the request is up.
        behind a resolve held at beat 100 while the next bin's set arrives and
        its start passes setup, and a bin cleared to white with a depth clear
        of all ones that reaches the drain at beat 200 of the resolve of a bin
-       cleared to black with a depth clear of zero
+       cleared to black with a depth clear of zero. From release 1.3, a bin
+       cleared to ``c3a55ac3`` whose start reaches the drain while resolve
+       waits at beat 511 (``axi_wready`` held low once the L2 has taken 507
+       beats), then three bins, each with its own clear color and sent when
+       the L2 has taken 482, 483 and 484 beats of the bin before, so that the
+       start reaches the drain at beat 510, in the cycle that beat 511 is read
+       (483), and just after resolve
    * - ``state_crossing``
      - ``clk`` at 350 MHz against ``hclk`` at 400 MHz, the state crossing
        model's release 1.0 counterexample as a directed case at 100 MHz,
@@ -1071,6 +1103,16 @@ assertion runs. Its fault case drops the write cycles from the depth banks'
 gate enable: the banks then miss their writes, and the testbench fails (nine
 of the twelve runs on the scoreboard alone, with assertions off, and the
 first run on ``a_clock_on_access`` with them on).
+
+Release 1.3 runs the twelve runs on its own patched copy, whose
+``bin_order`` run holds the cases above. Both fail on the RTL of releases
+1.0, 1.1 and 1.2 (bin 28 shows bin 27's ``3c3c3c3c`` where ``c3a55ac3`` is
+expected, and bin 30 shows bin 29's color) and pass with the change. The
+no-backpressure case hits beat 511 only while a bin start takes 28 read beats
+from the primitive port to the drain. A change of that latency moves the hit
+to a neighbouring offset or past them, and the case would then pass without
+testing the beat. Its fault case takes the carry out of the sweep end again.
+The project's scripts also count the spare cells, used and unused.
 
 Results
 -------

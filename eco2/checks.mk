@@ -65,3 +65,22 @@ test-check-spares: $(LP_BUILD)/17_final.odb.sha $(ECO2_BUILD)/$(ECO2_FINAL_STAGE
 	exit $$failed
 
 .PHONY: signoff-eco2 eco2-check-spares check-spares test-check-spares
+
+# Timing excerpt of the level's sign-off run, with the changed endpoint's worst setup path beside the
+# specification's risks
+eco2-timing-excerpt:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_SIGNOFF_LEVEL) $(PINNED_LAYOUT_ECO2) \
+	  RISK_ENDPOINT='u_color.sweep_end[8]$$$$_SDFFE_PP0P_/D' timing-excerpt
+
+.PHONY: eco2-timing-excerpt
+
+# Picture of the level's final layout with the used spare and the cells it joins ringed:
+# runs/layout_$(RUN).png (make eco2-picture RUN=r12)
+eco2-picture: $(ECO2_BUILD)/$(ECO2_FINAL_STAGE).odb.sha scripts/layout_picture.py
+	$(if $(RUN),,$(error eco2-picture needs RUN, the name of the layout run, such as RUN=r12))
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO2_BUILD)/$(ECO2_FINAL_STAGE).def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --run $(RUN) --output runs/layout_$(RUN).png --width 1600 \
+	  --mark 'Used spare=^spare_g26_ao22_2$$' \
+	  --mark 'Cells it joins=^(_074939_|_065224_|_048502_|rebuffer826|u_color\.sweep_end\W+8\W.*)$$'
+
+.PHONY: eco2-picture

@@ -110,6 +110,11 @@ set rows [list \
   [list 4c "fine raster copy to the pixel evaluators" \
      [registers {u_raster_fine.edge_d*_q*} {u_raster_fine.depth_d*_q*}] [registers {u_raster_fine.g_pixel*}]]]
 
+# A changed endpoint, where the make call names one
+if {[info exists ::env(RISK_ENDPOINT)] && $::env(RISK_ENDPOINT) ne ""} {
+  lappend rows [list 5 "changed endpoint" any [get_pins $::env(RISK_ENDPOINT)]]
+}
+
 # Empty groups
 set failed 0
 foreach row $rows {
