@@ -652,6 +652,360 @@ them. Findings:
      - The plan
      - fixed
 
+Release 1.2 RTL reading and release 1.3
+---------------------------------------
+
+After release 1.2 was signed off, its RTL with both patches was read once
+against the requirements and the interface specification for functional
+faults. One was found, and releases 1.0, 1.1 and 1.2 all carry it. Release 1.3
+fixes it as a metal-only change on release 1.2's routed layout, with one of
+its spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - A bin start with ``clear`` reaches the color drain while the previous
+       bin's resolve stands at beat 511. The sweep end
+       ``(resolve_beat + 9'd1) >> 1`` is taken in 9 bits and wraps to 0, so
+       no clear sweep runs. Only word 255 of banks 2 and 3, written behind
+       the read of beat 511, gets the new clear color, and the new bin keeps
+       the previous bin's colors wherever it draws nothing. From the ports,
+       bin A is drawn with a clear and ended, and ``axi_wready`` is held low
+       once the L2 has taken 507 of its beats, so that the W register and
+       FIFO hold beats 507 to 510 and resolve waits at beat 511. Then
+       ``CLEAR_COLOR`` is written, bin B is sent with ``clear`` and a
+       triangle, and ``axi_wready`` is released. Without backpressure the
+       same happens when B's start reaches the drain in the cycle in which
+       beat 511 is read.
+     - serious
+     - The sum keeps its carry, ``9'((10'(resolve_beat) + 10'd1) >> 1)``, so
+       ``sweep_end[8]`` is also set at beat 511. In release 1.3's layout one
+       spare ``AO22x1`` (``spare_g26_ao22_2``) forms
+       ``!resolve_active | (resolve_beat == 511)`` from the beat counter's
+       carry into bit 8, bit 8 itself and a copy of ``!resolve_active``, and
+       drives the input of ``sweep_end[8]``'s data gate that took
+       ``!resolve_active``. No cell is added, removed, moved or resized.
+     - ``bin_order`` run, two new cases. Bin 28 meets a resolve held at beat
+       511, and bin 30's start reaches the drain in the cycle in which beat
+       511 is read, with ``axi_wready`` high. Both fail on releases 1.0, 1.1
+       and 1.2 and pass on 1.3. The planted fault, which takes the carry out
+       again (``tests/faults/eco2_sweep_carry.patch``), must fail the bench
+       in the sign-off's faults check.
+     - covered by the bench, faults check {{FIGURE: sign-off faults check
+       verdict on limmat_rop_eco2, with the run and line that caught the
+       planted fault}}
+
+The first failing line of each case is the same on releases 1.0, 1.1 and 1.2.
+The bench stops after ten errors, so the second case was seen on its own in a
+scratch copy of the bench without the hold:
+
+::
+
+   BENCH FAIL cycle 19517: bin (28,8) pixel (0,0) screen (1792,512): got 3c3c3c3c expected c3a55ac3
+   BENCH FAIL cycle 21349: bin (30,8) pixel (0,0) screen (1920,512): got 11111111 expected 22222222
+
+In the held case 940 and 847 pixels differ in the first two bursts of bin 28,
+and every pixel that its triangle does not cover keeps bin 27's clear color.
+On release 1.3 all twelve runs pass with the assertions on.
+
+The plan for release 1.3 (the fix as a metal-only change on release 1.2's
+routed layout, signed off as ``limmat_rop_eco2``) was read once before it
+was handed to the team, by a reviewer with the requirements, the plan and the
+project as released in 1.2. Its findings Q1 to Q5 and their fixes are part of
+the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Q1
+     - Release 1.1's way of finding the changed logic stops on release 1.2's
+       40 spare flops, which synthesis lacks. Past that, its 2,048 random
+       patterns almost never see this change (about one pattern in 2^22), so
+       it reports none. Its edit stage also adds and deletes cells.
+     - serious
+     - The changed endpoints are found by proof. The equivalence tool
+       compares release 1.2's and 1.3's syntheses and must fail at the next
+       state of ``sweep_end[8]`` and nowhere else. Release 1.2's layout
+       netlist, spares left out, is proved equal to its synthesis. A new edit
+       script rewires spares and adds no cell.
+     - ``make eco2-changed-points``, one of 24,144 compare points differs
+       (``u_color.sweep_end[8]$_SDFFE_PP0P_:data``).
+       ``make test-eco2-changed-points``, release 1.2's synthesis against
+       itself fails the check. ``make eco2-start-equiv``, release 1.2's
+       layout without its 520 spares equals its synthesis. Sign-off equiv and
+       rtl on the new level.
+     - covered by the proofs, sign-off {{FIGURE: sign-off equiv and rtl
+       verdicts on limmat_rop_eco2}}
+   * - Q2
+     - A design file that changes only the RTL folder keeps release 1.2's
+       bench, so the sign-off never runs the new case and the planted fault
+       survives.
+     - serious
+     - The level's design file takes the RTL, the bench and the model from
+       the patched copy, with the same twelve runs.
+     - The sign-off's faults check on the new level, which must see
+       ``bin_order`` fail with the carry taken out. The patched bench's
+       assertion runs fail ``bin_order`` on release 1.2's RTL (bin 28).
+     - {{FIGURE: sign-off faults check verdict on limmat_rop_eco2}}
+   * - Q3
+     - Release 1.2 made every spare and tie net don't-touch, so rewiring a
+       spare stops in the database, and release 1.2's spare census fails on
+       a spare that is no longer don't-touch.
+     - serious
+     - The edit clears don't-touch on the spare it uses and on its group's
+       tie net, and sets it again after. The spare check counts used spares
+       (kind, place and new function) and unused ones (inputs tied,
+       don't-touch) apart.
+     - ``make check-spares`` on the new level in sign-off, and
+       ``make test-check-spares``, which must fail on release 1.2's layout
+       (no spare used where one is expected) and on the new layout with the
+       used spare's don't-touch cleared.
+     - {{FIGURE: check-spares on limmat_rop_eco2 in the sign-off run, used
+       and unused counts}}, and {{FIGURE: test-check-spares verdict}}
+   * - Q4
+     - The fallback, a new layout when the spares do not serve, cannot pass a
+       frozen table of ``base_layers`` and zero cell-count goals.
+     - serious
+     - The fallback is signed off as release 1.2's level is, with ports,
+       pins, pin order and outline frozen against release 1.0, no cell-count
+       goals, and the insertion and the timing models compared.
+     - The fallback was not needed, since the third attempt made the change
+       with a spare, and it was never built. The level itself is judged by
+       the sign-off's frozen table against release 1.2's final layout (base
+       layers, clock trees, ports, pins, pin order, outline) and its four
+       cell-count goals at 0.
+     - fallback not exercised, level {{FIGURE: sign-off frozen table and
+       cell-count goals on limmat_rop_eco2, nets_rerouted}}
+   * - Q5
+     - Running the ECO in CI needs release 1.2's routed layout and a second
+       synthesis, which CI did not build.
+     - minor
+     - CI runs the patched copy's bench with coverage and mutants, its
+       assertion runs and the new case failing on release 1.2's copy. The
+       ECO joins CI only if CI stays within about 45 minutes, and otherwise
+       runs in ``make signoff`` alone, as the README says.
+     - CI now also takes release 1.2's layout to the end, makes the change on
+       it with its proofs, and runs the spare check and its test.
+     - open until CI has run {{FIGURE: CI wall time with release 1.3's
+       steps, against about 45 minutes}}
+
+Carry and truncation search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault's class, a sum or shift cut to its operands' width before a compare
+or a bound, was searched for in every counter, pointer and bound of release
+1.2's RTL. Every file was read, and each expression found got a verdict. The
+carry and truncation search document lists all 100 with their widths and the
+reason for each verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 9 12 9 12 13
+
+   * - Files
+     - Expressions
+     - Fault
+     - Wraps or clamps by design
+     - Wrap unused
+     - Bounded
+     - No carry
+   * - ``rop_color.sv``
+     - 9
+     - 1
+     - 2
+     - 0
+     - 3
+     - 3
+   * - ``rop_resolve.sv``
+     - 11
+     - 0
+     - 2
+     - 0
+     - 5
+     - 4
+   * - ``rop_rob.sv``
+     - 7
+     - 0
+     - 3
+     - 0
+     - 3
+     - 1
+   * - ``rop_dispatch.sv``
+     - 9
+     - 0
+     - 2
+     - 0
+     - 2
+     - 5
+   * - ``rop_depth.sv``, ``rop_depth_slice.sv``
+     - 4
+     - 0
+     - 1
+     - 0
+     - 0
+     - 3
+   * - ``rop_prim_in.sv``
+     - 3
+     - 0
+     - 0
+     - 0
+     - 2
+     - 1
+   * - ``rop_setup.sv``
+     - 24
+     - 0
+     - 4
+     - 0
+     - 11
+     - 9
+   * - ``rop_pkg.sv``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 2
+     - 0
+   * - ``rop_raster_coarse.sv``
+     - 9
+     - 0
+     - 0
+     - 1
+     - 7
+     - 1
+   * - ``rop_raster_fine.sv``, ``rop_pixel_eval.sv``
+     - 12
+     - 0
+     - 1
+     - 1
+     - 9
+     - 1
+   * - ``rop_blend_lane.sv``, ``rop_blend.sv``
+     - 5
+     - 0
+     - 1
+     - 0
+     - 2
+     - 2
+   * - ``rop_regs.sv``, ``rop_state_cdc.sv``
+     - 5
+     - 0
+     - 0
+     - 0
+     - 1
+     - 4
+   * - ``limmat_rop.sv``, ``rop_stall.sv``, ``rop_clock_gate.sv``,
+       ``rop_sync2.sv``, ``rop_reset_sync.sv``, ``rop_sram_sp.sv``,
+       ``rop_sram_1r1w.sv``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - All 23 files
+     - 100
+     - 1
+     - 16
+     - 2
+     - 47
+     - 34
+
+The one fault is M1 (``rop_color.sv`` line 348). Its nearest relative is the
+depth clear count (``rop_depth.sv`` line 93), which is not reloaded when a
+clear starts and relies on its wrap from 255 to return to 0. That holds
+because every clear runs its 256 cycles and a core reset clears the count, so
+it is no fault today, but a change that cut a clear short would misplace the
+next clear.
+
+Testbench review
+~~~~~~~~~~~~~~~~
+
+One more reviewer, with the requirements, the specification and the RTL,
+looked for faults where the reading above did not go: the testbench's
+stimulus, scoreboard and model, which could hide a fault by sharing it. The
+reviewer ran the twelve runs with a coverage probe and two directed runs in a
+scratch copy and found no further RTL fault. The model computes depth, edges
+and blend in 64-bit or wider integers and shares no truncation with the RTL.
+The findings are gaps in the bench. None of them is an RTL fault, so none
+joins the change of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - A clearing bin start never meets a resolve past beat 204. The probe
+       saw merged clears reach the drain only at resolve beats 1 (a start
+       queued right behind the bin end, in every run), 84 (``depth``) and
+       204 (``bin_order``), so the sweep end was checked at three values and
+       never where the sum carries. This gap let M1 through.
+     - serious
+     - The two new ``bin_order`` cases of M1, which reach the drain at beat
+       511 with ``axi_wready`` held and at the read of beat 511 without it,
+       and two more starts that merge at beat 510 and arrive after resolve.
+     - ``bin_order`` run (M1). A hold at every beat from 0 to 507 with the
+       fix passed in the review's scratch copy, and is not in the bench.
+     - fixed in release 1.3
+   * - T2
+     - Tags are not checked in choice bins and after a core reset. The
+       scoreboard sets its last tag without a check for every quad of a
+       choice bin, and skips the check while the last tag is unset after a
+       core reset. The ``state_crossing`` run thus checks no tag, and the
+       first quad after each reset in ``core_reset`` and ``state_crossing``
+       has neither its tag nor the marker entries before it checked. An RTL
+       that gave the first bin start after a reset two entries, or let tags
+       skip in a choice bin, would pass.
+     - minor
+     - Check tags in choice bins too, and after a core reset expect tag 0,
+       where the reorder buffer restarts, instead of skipping the check.
+     - Read only, not simulated.
+     - open, for a later release
+   * - T3
+     - No run reaches the depth base's clamp in setup, a plane whose rebased
+       value at the bin's pixel (0,0) lies beyond +-2^43 (for example
+       ``dzdx`` near 2^31 with vertex 0 across the screen).
+     - minor
+     - A directed bin that reaches the clamp on both sides. A clamped base
+       keeps its side of the code range (carry and truncation search), so
+       this is a gap in coverage and not a fault.
+     - A directed bin in the review's scratch copy (bin (62, 61) under
+       GEQUAL, ``x0`` = -65536, ``dzdx`` = 0x7FFFFFFF) reached the clamp once
+       and matched the model. The negative side was read only.
+     - open, for a later release
+   * - T4
+     - The bench counts the beats that the L2 accepted, and resolve reads up
+       to four beats ahead on its credits. The ``bin_order`` case at "beat
+       200" in the specification's verification table therefore meets
+       resolve at beat 204, and a hold aimed at a read beat must come four
+       accepted beats earlier.
+     - minor
+     - Count the beats that resolve reads, or give the offset of four with
+       every case aimed at a read position. The new cases of M1 allow for it
+       and hold after 507 beats.
+     - Read, and seen in the probe (beat 204 for the hold at 200).
+     - open, for a later release
+
 The runs are those of the top-level testbench, described in the
 specification's verification section. The Murphi models and the testbench
 cases taken from them are described in the protocol models document.

@@ -19,6 +19,9 @@ ASAP7 at 1.0 GHz.
      - what the chip top must provide and keep
    * - ``design_review.rst``
      - the review of the plan and the tests that cover its findings
+   * - ``carry_search.rst``
+     - every sum and shift of the RTL that feeds a bound, judged for a lost
+       carry (release 1.3)
    * - ``eco.rst``
      - the release 1.1 ECO plan and its outcome
    * - ``recovery.rst``

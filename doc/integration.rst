@@ -514,3 +514,152 @@ margin than its budget must time again with the new models. The models'
 insertion delays, which count every sink of a tree, moved by up to 21 ps,
 while the port registers' mean moved by 7.8 ps at most (above). The full
 table is ``build/limmat_rop_lp/reports/compare_views.txt``.
+
+Release 1.3
+-----------
+
+Release 1.3 fixes a fault in the color clear that releases 1.0, 1.1 and 1.2
+carry (below). The fix is a metal-only change on release 1.2's routed layout,
+and a top built for release 1.2 takes it without change:
+
+- The abstract's footprint, the ports, the pin shapes and the pin order are
+  release 1.2's, and so are the supply straps on M9. The level's frozen check
+  keeps the base layers, the clock trees, the ports, the pins, the pin order
+  and the outline of release 1.2's final layout.
+- The clock trees and the scan chains are release 1.2's, so the top's tree
+  needs no change. The port registers' clock arrival differs from release
+  1.1's by {{FIGURE: check-clocks on limmat_rop_eco2, mean port-register
+  arrival change against release 1.1 for clk and hclk at SS and FF}}.
+- One spare gate (``spare_g26_ao22_2``, an ``AO22x1``) now drives an input
+  of the data gate of ``sweep_end[8]``, and six nets were routed again: the
+  gate's three inputs, its output, the net that lost the changed input, and
+  the spare group's tie net. No cell was added, removed, moved or resized.
+- The ports behave as in release 1.2, except that a bin start with ``clear``
+  now clears the whole bin at every beat of a running resolve. The block
+  draws {{FIGURE: power of limmat_rop_eco2 in the workload run at TT}} and
+  its IR drop is {{FIGURE: IR drop of limmat_rop_eco2}}.
+
+``make release`` writes release 1.3's views into
+``build/limmat_rop_eco2/views/``, checks them as above, and compares its
+timing models with release 1.2's on the same sampled ports
+(``make compare-views-eco2``). The change touches no port's path, so every
+arc should stay within the 5 ps of the views check.
+{{FIGURE: compare-views-eco2 verdict and the largest difference by
+interface at SS, TT and FF, release 1.3 against release 1.2}}
+
+The lost clear of releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0, 1.1 and 1.2 a bin's color clear is lost when its bin start
+with ``clear`` reaches the color unit's drain while resolve of the previous
+bin stands at beat 511, that is after resolve has read beat 510 and up to the
+cycle in which it reads beat 511. The end of the clear sweep is then set to
+word 0 instead of word 256, so the words that resolve read before the start
+arrived are never cleared. Only the last word of banks 2 and 3 (quads 2 and 3
+of tile (15, 15), eight pixels) gets the new clear color. Every other pixel
+keeps the previous bin's color until the new bin draws over it, and the new
+bin's resolve writes those colors to the L2 wherever it draws nothing. The
+depth clear is not affected.
+
+The ports can open that window in two ways:
+
+- With ``axi_wready`` high, it is the single cycle in which resolve reads
+  beat 511.
+- When the L2 port holds ``axi_wready`` low after taking 507 beats of the
+  bin, resolve reads up to beat 510 on its four credits and waits at beat
+  511, and the window lasts until ``axi_wready`` rises again.
+
+The cycle in which a bin start reaches the drain cannot be seen at the
+ports. The start follows the last quads of the bin before it, and it waits
+until resolve has taken that bin's address, which in turn waits for the
+address handshakes of the bin before. A start sent right behind the previous
+bin end normally reaches the drain at beat 1, but an L2 port that holds
+``axi_awready`` can delay it to any later beat.
+
+Avoiding the lost clear
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A top that keeps release 1.0, 1.1 or 1.2 avoids the fault in the binning
+unit. It sends a bin start with ``clear`` only after the L2 port has taken the
+last W beat of the bin before it, the beat with ``axi_wlast`` of that bin's
+fourth burst. Resolve reads every beat before it offers it on W, so by that
+handshake resolve has read beat 511 and ended, and the start reaches the
+drain with no resolve running. Its clear then sweeps all 256 words on its
+own. The wait is on a handshake rather than a number of cycles, so it holds
+with ``axi_wready`` high and with ``axi_wready`` held low alike. A simple form
+is a count of ``axi_wlast`` handshakes that must reach four for every bin end
+sent, reset with the core like the binning unit and the L2 port. Bin starts
+without ``clear`` need no wait.
+
+The wait costs time, because the next bin's start, its depth clear and its
+first quads no longer overlap the resolve of the bin before. Each cleared bin
+adds roughly 300 cycles (the 256-cycle depth clear and the start's trip of a
+few tens of cycles from the primitive port) plus the latency of its first
+quads through the pipeline and the shader cluster. By the specification's
+formula for the expected rate (Expected rate), the sustained rate between
+bins falls from about 0.67 to 0.56 of the in-bin rate at depth complexity 1,
+and from 0.89 to 0.83 at depth complexity 4. These are estimates, not
+measured figures.
+
+A top could also send every bin without ``clear``, which the fault never
+touches, and draw the clear as the bin's first triangles, covering the bin
+with the clear color from the shader and a flat plane at the clear depth. The
+bin's own state applies to those triangles, though, so they replace every
+pixel and depth only under compare ALWAYS with depth writes on and a blend
+that passes an opaque source unchanged (ONE and ZERO, for example). That
+suits only bins drawn without a depth test, and it draws 1024 more quads per
+bin through the shader cluster, about 1024 cycles, which lowers the sustained
+rate at depth complexity 1 to about 0.40. The wait on ``axi_wlast`` is the
+safer and cheaper way, and it needs no change in how bins are drawn.
+
+Release 1.3 needs neither.
+
+The ``ahb_hrdata`` arcs of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's timing models give ``ahb_hrdata[31]`` a late clock-to-output
+of 794.6 ps at SS against 532.4 ps in release 1.1's (20 ps of input slew and
+5 fF of load), +262.2 ps. Flat timing of both layouts agrees with the models
+within 0.3 ps, so the change lies in the layouts. Every bit of the bus moved
+by +155 to +280 ps, and the worst ``ahb_hrdata`` path keeps 523 ps of slack
+under the functional constraints, so every port still meets its budget.
+
+Most of it comes from placement. Release 1.1 kept release 1.0's placement,
+with the register block ``u_regs`` at the AHB pins. Release 1.2's placer put
+the whole fabric side, ``u_regs`` and the state crossing with 293 flops, in
+one cluster 100 to 145 um east of the pins, next to setup and dispatch. The
+read mux of bit 31 stands 132 um from its pin instead of 14.5 um and drives
+that wire through a repair buffer. The flavour swaps after routing then moved
+the path's select decode and mux from SLVT and LVT to RVT, because the path
+had over 500 ps of setup slack. The select decode that release 1.2's own
+synthesis and repair produced is slower as well. The clock adds almost
+nothing. The two root buffers on ``hclk`` add 40.3 ps, the tree below them
+is 27.2 ps shorter, and the launching flop's clock-to-Q is 11.8 ps shorter,
+about +1 ps in all.
+
+.. list-table:: Shares of the +262.2 ps on ``ahb_hrdata[31]``, layout runs r10 and r11, SS (ps)
+   :header-rows: 1
+
+   * - Cause
+     - Change
+   * - Placement, read mux 132 um from its pin (repair buffer, mux load,
+       wires, output buffer slew)
+     - +135.6
+   * - Flavour swaps after routing on the path's cells
+     - +91.0
+   * - Select decode of release 1.2's netlist, at its flavours before the
+       swaps
+     - +34.4
+   * - Clock insertion at the launching flop (root buffers +40.3, tree -27.2)
+     - +13.1
+   * - Clock-to-Q of the launching flop
+     - -11.8
+   * - Total, rounded
+     - +262.3
+
+Why the placer settled the fabric side in the east is inferred from the
+locations and the connectivity, since placement was not run again to test
+it. The early arcs and the AHB input checks (+202.3 ps on
+``ahb_hwdata[31]``) were not broken down, though the same placement puts
+those registers far from their pins too. Release 1.3 keeps release 1.2's
+placement and cells on these paths.
