@@ -528,24 +528,29 @@ and a top built for release 1.2 takes it without change:
   and the outline of release 1.2's final layout.
 - The clock trees and the scan chains are release 1.2's, so the top's tree
   needs no change. The port registers' clock arrival differs from release
-  1.1's by {{FIGURE: check-clocks on limmat_rop_eco2, mean port-register
-  arrival change against release 1.1 for clk and hclk at SS and FF}}.
+  1.1's by +8.3 ps for ``clk`` and +2.0 ps for ``hclk`` at SS, and +5.3
+  and +6.5 ps at FF (release 1.2: +7.8, +2.0, +5.1 and +6.5 ps). No clock
+  wire or cell moved, so the 0.5 ps on ``clk`` are taken to be the new
+  wires' coupling to clock wires, which was not traced net by net.
 - One spare gate (``spare_g26_ao22_2``, an ``AO22x1``) now drives an input
   of the data gate of ``sweep_end[8]``, and six nets were routed again: the
   gate's three inputs, its output, the net that lost the changed input, and
   the spare group's tie net. No cell was added, removed, moved or resized.
 - The ports behave as in release 1.2, except that a bin start with ``clear``
   now clears the whole bin at every beat of a running resolve. The block
-  draws {{FIGURE: power of limmat_rop_eco2 in the workload run at TT}} and
-  its IR drop is {{FIGURE: IR drop of limmat_rop_eco2}}.
+  draws 62.25 mW in the workload run, as release 1.2 does, and
+  its IR drop is 2.02%.
 
 ``make release`` writes release 1.3's views into
 ``build/limmat_rop_eco2/views/``, checks them as above, and compares its
 timing models with release 1.2's on the same sampled ports
 (``make compare-views-eco2``). The change touches no port's path, so every
 arc should stay within the 5 ps of the views check.
-{{FIGURE: compare-views-eco2 verdict and the largest difference by
-interface at SS, TT and FF, release 1.3 against release 1.2}}
+In the release run every arc stayed within 0.7 ps of release 1.2's at
+each corner (693 values a corner on the 56 sampled ports with arcs, the
+largest +0.68 ps on the early clock-to-output of ``axi_bready`` at SS), and
+the models' insertion delays within 0.5 ps. The table is
+``build/limmat_rop_eco2/reports/compare_views.txt``.
 
 The lost clear of releases 1.0 to 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1212,3 +1212,44 @@ was signed off at its own goals:
      - 28% at most
      - 4.8%
      - final netlist of run r11
+
+Release 1.3 (layout run r12) is release 1.2's layout with the sweep end's
+carry, signed off at release 1.2's goals and at four goals of its own that
+hold the change to metal:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 28 24
+
+   * - Figure
+     - Goal
+     - Measured
+     - Source
+   * - Power
+     - 65.0 mW at most
+     - 62.25 mW (estimate)
+     - layout run r12, sign-off
+   * - Cell area
+     - 8,050 um\ :sup:`2` at most
+     - 7,954.8 um\ :sup:`2`
+     - layout run r12, sign-off
+   * - Setup slack at SS
+     - 30 ps or more
+     - +39.4 ps (estimate), +129.0 ps on the changed endpoint
+     - layout run r12, sign-off
+   * - Hold slack at FF
+     - 8 ps or more
+     - +12.9 ps (estimate)
+     - layout run r12, sign-off
+   * - Blend lanes, workload cycles
+     - 4, at most 26,670
+     - 4, 26,670
+     - ``workload`` run
+   * - Cells added, removed, moved, resized
+     - 0 each
+     - 0, 0, 0, 0, with one spare gate in use and 6 nets routed again
+     - layout run r12, sign-off
+   * - Static IR drop
+     - 3% at most
+     - 2.02%
+     - layout run r12, sign-off

@@ -190,3 +190,43 @@ sign-off's cell and macro area (taps aside) for runs that went through sign-off.
      - 0
      - 408, 0 (s/o) / 0
      - 18,629 (s/o)
+   * - r12 (attempt 1)
+     - layout_r12_eco2
+     - release 1.3's change on r11: one spare ``AO22x1`` fed by ``resolve_active``'s own QN; flow's
+       final timing, rejected
+     - +13.0
+     - 0
+     - +10.0
+     - -
+     - 408 / not run
+     - -
+   * - r12 (attempt 2)
+     - layout_r12_eco2
+     - an OR behind the old data gate in three spares; flow's final timing, rejected
+     - -101.9
+     - -101.9
+     - +10.0
+     - -
+     - 408 / not run
+     - -
+   * - r12 (attempt 3, first route)
+     - layout_r12_eco2
+     - one ``AO22x1`` fed by a copy of ``!resolve_active`` that already runs past the spares; the router
+       moved 14 neighbouring nets
+     - +32.6
+     - 0
+     - +10.0
+     - -
+     - 408 / not run
+     - -
+   * - r12
+     - layout_r12_eco2
+     - attempt 3 with every other net held during the route (six nets rerouted), from a clean checkout
+       of 200b921 in the release run: make signoff of all four levels (PASS each, own checks passing),
+       signoff --release of the new level, views and their comparison with 1.2's: PASS
+     - +39.4 (s/o)
+     - 0
+     - +12.9 (s/o)
+     - -
+     - 408, 0 (s/o) / 0
+     - 18,629 (s/o)

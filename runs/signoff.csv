@@ -35,6 +35,24 @@ limmat_rop_eco1,setup_slack_ns,0.055137
 limmat_rop_eco1,synth_cells,43286
 limmat_rop_eco1,timed_endpoints,47226
 limmat_rop_eco1,wire_length_um,413069
+limmat_rop_eco2,bench_bin_quads_per_kcycle,961
+limmat_rop_eco2,bench_blend_lanes,4
+limmat_rop_eco2,bench_cycles,26670
+limmat_rop_eco2,bench_run_quads_per_kcycle,874
+limmat_rop_eco2,cell_area_um2,7954.82
+limmat_rop_eco2,core_area_um2,43624.5
+limmat_rop_eco2,die_area_um2,44104.5
+limmat_rop_eco2,excepted_endpoints,388
+limmat_rop_eco2,exceptions,8
+limmat_rop_eco2,fill_efficiency_pct,96.1
+limmat_rop_eco2,hold_slack_ns,0.012879
+limmat_rop_eco2,max_delays_ns,1
+limmat_rop_eco2,period_ns,1
+limmat_rop_eco2,power_mw,62.2494
+limmat_rop_eco2,setup_slack_ns,0.039447
+limmat_rop_eco2,synth_cells,43289
+limmat_rop_eco2,timed_endpoints,47252
+limmat_rop_eco2,wire_length_um,407237
 limmat_rop_lp,bench_bin_quads_per_kcycle,961
 limmat_rop_lp,bench_blend_lanes,4
 limmat_rop_lp,bench_cycles,26670
