@@ -22,7 +22,7 @@ as they were (layout run r12, `runs/layout_r12_eco2.rst`). A top that keeps rele
 avoids the fault by sending a bin start with `clear` only after the L2 port has taken the last W beat
 of the bin before (the integration notes, Release 1.3).
 
-One `make release ECO2_SIGNOFF_ARGS=--record` from a clean checkout of commit 200b921 rebuilt all four
+One `make release ECO2_SIGNOFF_ARGS=--record` from a clean checkout of commit 200b921 (tag v1.3) rebuilt all four
 levels and ended in SIGNOFF PASS on each (release 1.0 with 29 checks passed and r9's figures, release
 1.1 with 31 and r10's, release 1.2 with 31 and r11's, release 1.3 with 30, its frozen table against
 r11, its zero cell changes and its planted fault among them), with the project's own checks passing on
@@ -262,7 +262,8 @@ under the new bench, which must fail `bin_order` on bin 28. Release 1.3's change
 1.2's layout routed to the end and a second synthesis. With it, a CI run of commit 200b921 passed 40
 steps in 48 minutes beside the release run, 8 of them for the change and its tests, so the change runs
 in `make signoff` alone, with its proofs (`make eco2`), and the tests of its changed-point and spare
-checks, which need the same layouts, run by hand (`make test-signoff-checks`). {{CI13}}
+checks, which need the same layouts, run by hand (`make test-signoff-checks`). Without the change, CI passed its 35 steps from a
+clean clone with an empty HOME in 40 minutes on 4 cores (commit 559e18b).
 
 `make signoff` rebuilds all four levels from a clean checkout: release 1.0's layout to GDS, the ECO on
 it (`make eco`), release 1.2's own layout (`make lp-gds`) and release 1.3's change on it (`make eco2`).
