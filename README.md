@@ -268,7 +268,8 @@ clean clone with an empty HOME in 40 minutes on 4 cores (commit 559e18b).
 `make signoff` rebuilds all four levels from a clean checkout: release 1.0's layout to GDS, the ECO on
 it (`make eco`), release 1.2's own layout (`make lp-gds`) and release 1.3's change on it (`make eco2`).
 It then signs the four off side by side, three sign-off jobs each (`SIGNOFF_JOBS`), so that the four
-together ask for no more threads than the machine's 15 cores: the sign-off command in full with
+together ask for no more threads than the machine's 15 cores (the load average stayed at about 12 to
+14 in the release run, once nothing else ran beside it): the sign-off command in full with
 `signoff/limmat_rop.toml`, `signoff/limmat_rop_eco1.toml`, `signoff/limmat_rop_lp.toml` and
 `signoff/limmat_rop_eco2.toml`, and the project's own checks on each level's layout: scan shift through
 every chain, floorplan and utilization over the L, clock skew and insertion delay (for releases 1.2
