@@ -82,10 +82,11 @@ $(BUILD)/$(1).odb.sha: $(BUILD)/$(1).stamp
 $(1): $(BUILD)/$(1).odb.sha
 .PHONY: $(1)
 endef
-# Release 1.2's level has stages of its own under some of the same names (lp/lp.mk), so these rules stand
-# only while BUILD is not that level's folder.
+# Releases 1.2 and 1.4 have stages of their own under some of the same names (lp/lp.mk, fast/fast.mk), so
+# these rules stand only while BUILD is neither level's folder.
 LP_BUILD ?= build/$(TOP)_lp
-ifneq ($(BUILD),$(LP_BUILD))
+FAST_BUILD ?= build/$(TOP)_fast
+ifeq ($(filter $(BUILD),$(LP_BUILD) $(FAST_BUILD)),)
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 endif
 
@@ -138,33 +139,7 @@ equiv: $(BUILD)/equiv.stamp
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
-# CI: the bench, the flow through placement, equivalence, early sign-off, the floorplan check, the flow
-# on to the GDS and the tests of the own checks, then the ECO's bench with its coverage and mutants, its
-# assertion runs and their test, and the ECO on the GDS with its endpoint check and that check's test,
-# then release 1.2's bench, coverage, mutants and assertion runs, its flow through placement with the
-# early sign-off, and the tests of its own checks, then release 1.3's bench, coverage, mutants and
-# assertion runs with release 1.2's RTL failing its new case, each run even when one before it failed,
-# with a count at the end. Release 1.3's change needs release 1.2's routed layout, which would take CI
-# past 45 minutes, so it runs in make signoff alone.
-CI_STEPS := tool-versions bench xcheck test-xcheck place equiv early check-floorplan test-check-floorplan test-flow-checks \
-  test-netlist-report gds test-scan-shift test-check-utilization test-check-clocks asserts test-asserts \
-  test-congestion-map test-timing-excerpt eco-bench eco-asserts test-eco-asserts eco test-eco-check \
-  lp-bench lp-asserts test-lp-asserts lp-place lp-early test-check-macro-gates test-lp-scan-shift \
-  test-check-clocks-reference eco2-bench eco2-asserts test-eco2-asserts
-
-flow-ci: place equiv early check-floorplan test-check-floorplan test-flow-checks test-netlist-report
-
-ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then passed=$$((passed + 1)); result=pass; \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAIL; fi; \
-	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	[ -z "$$failures" ] || echo "failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+include ci.mk
 
 # Sign-off: the command on the final layout, then the project's own checks of what it does not
 # measure. Every step runs even when one before it failed, and the count comes at the end.
@@ -206,37 +181,45 @@ ECO_LEVEL = BUILD=$(ECO_BUILD) FINAL_STAGE=e4_final SIGNOFF_CONFIG=signoff/$(TOP
   SIGNOFF_ARGS='$(ECO_SIGNOFF_ARGS)' LEVEL_LIMITS=$(ECO_LIMITS) FLOORPLAN_REPORTS=$(REPORTS_DIR) \
   RTL_FILES="$$({ echo $(ECO_SRC)/rtl/rop_pkg.sv; ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | grep -v -x $(ECO_SRC)/rtl/rop_pkg.sv; } | tr '\n' ' ')"
 
-# Every level: release 1.0's layout, the ECO on it, release 1.2's own layout and release 1.3's change on
-# it, then the four sign-offs side by side with SIGNOFF_JOBS threads each, so that together they hold no
-# more threads than the machine's cores, each with its own log and verdict
+# Every level: release 1.0's layout, the ECO on it, release 1.2's own layout, release 1.3's change on it and
+# release 1.4's own layout, then the five sign-offs side by side, SIGNOFF_PARALLEL at a time with
+# SIGNOFF_JOBS threads each, so that together they hold no more threads than the machine's cores, each with
+# its own log and verdict
 SIGNOFF_LEVEL_LOG = $(1)/signoff_level.log
 SIGNOFF_JOBS ?= 3
+SIGNOFF_PARALLEL ?= 5
+SIGNOFF_BUILDS = $(BUILD) $(ECO_BUILD) $(LP_BUILD) $(ECO2_BUILD) $(FAST_BUILD)
 
+# One level's sign-off in the background, once fewer than SIGNOFF_PARALLEL are running
+define signoff_background
+while [ $$(jobs -r | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n; done; \
+{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) NUM_CORES=$(SIGNOFF_JOBS) signoff-level \
+  > $(call SIGNOFF_LEVEL_LOG,$(1)) 2>&1; echo $$? > $(1)/signoff_level.status; } &
+endef
+
+signoff: SHELL := /bin/bash
 signoff:
+	@if [ $$(( $(SIGNOFF_JOBS) * $(SIGNOFF_PARALLEL) )) -gt $$(nproc) ]; then \
+	  echo "signoff: $(SIGNOFF_PARALLEL) levels of $(SIGNOFF_JOBS) threads exceed the $$(nproc) cores"; exit 1; fi
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds || { echo "signoff: no GDS of $(TOP) to judge"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco || { echo "signoff: no ECO layout to judge"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lp-gds || { echo "signoff: no layout of $(TOP)_lp to judge"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco2 || { echo "signoff: no layout of $(TOP)_eco2 to judge"; exit 1; }
-	@echo "== signoff of $(TOP), $(TOP)_$(ECO_NAME), $(TOP)_lp and $(TOP)_eco2 side by side, $(SIGNOFF_JOBS) threads each"
-	@rm -f $(BUILD)/signoff_level.status $(ECO_BUILD)/signoff_level.status $(LP_BUILD)/signoff_level.status \
-	  $(ECO2_BUILD)/signoff_level.status; \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) NUM_CORES=$(SIGNOFF_JOBS) signoff-level \
-	  > $(call SIGNOFF_LEVEL_LOG,$(BUILD)) 2>&1; echo $$? > $(BUILD)/signoff_level.status; } & \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL) NUM_CORES=$(SIGNOFF_JOBS) signoff-level \
-	  > $(call SIGNOFF_LEVEL_LOG,$(ECO_BUILD)) 2>&1; echo $$? > $(ECO_BUILD)/signoff_level.status; } & \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_SIGNOFF_LEVEL) SIGNOFF_STEPS='$(LP_SIGNOFF_STEPS)' \
-	  NUM_CORES=$(SIGNOFF_JOBS) signoff-level > $(call SIGNOFF_LEVEL_LOG,$(LP_BUILD)) 2>&1; \
-	  echo $$? > $(LP_BUILD)/signoff_level.status; } & \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_SIGNOFF_LEVEL) SIGNOFF_STEPS='$(ECO2_SIGNOFF_STEPS)' \
-	  NUM_CORES=$(SIGNOFF_JOBS) signoff-level > $(call SIGNOFF_LEVEL_LOG,$(ECO2_BUILD)) 2>&1; \
-	  echo $$? > $(ECO2_BUILD)/signoff_level.status; } & \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fast-gds || { echo "signoff: no layout of $(TOP)_fast to judge"; exit 1; }
+	@echo "== signoff of $(TOP), $(TOP)_$(ECO_NAME), $(TOP)_lp, $(TOP)_eco2 and $(TOP)_fast, $(SIGNOFF_PARALLEL) at a time, $(SIGNOFF_JOBS) threads each"
+	@for level in $(SIGNOFF_BUILDS); do rm -f $$level/signoff_level.status; done; \
+	$(call signoff_background,$(BUILD),) \
+	$(call signoff_background,$(ECO_BUILD),$(ECO_LEVEL)) \
+	$(call signoff_background,$(LP_BUILD),$(LP_SIGNOFF_LEVEL) SIGNOFF_STEPS='$(LP_SIGNOFF_STEPS)') \
+	$(call signoff_background,$(ECO2_BUILD),$(ECO2_SIGNOFF_LEVEL) SIGNOFF_STEPS='$(ECO2_SIGNOFF_STEPS)') \
+	$(call signoff_background,$(FAST_BUILD),$(FAST_SIGNOFF_LEVEL) SIGNOFF_STEPS='$(FAST_SIGNOFF_STEPS)') \
 	wait; \
 	failed=0; \
-	for level in $(BUILD) $(ECO_BUILD) $(LP_BUILD) $(ECO2_BUILD); do \
+	for level in $(SIGNOFF_BUILDS); do \
 	  echo "== level $$level"; grep -E '^(== |SIGNOFF |failed:|[0-9]+ passed)' $$level/signoff_level.log; \
 	  [ "$$(cat $$level/signoff_level.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of 4 levels failed"; \
+	echo "signoff: $$failed of 5 levels failed"; \
 	[ $$failed -eq 0 ]
 
 # Release: the full sign-off of every level, then, on release 1.3's layout, the sign-off command's
@@ -365,7 +348,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: FORCE synth floorplan place gds signoff signoff-lp signoff-run release signoff-release scan-shift test-scan-shift check-final-floorplan test-check-utilization check-clocks test-check-clocks final-cells xcheck xcheck-final layout-picture test-signoff-checks early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model flow-ci ci clean-flow
+.PHONY: FORCE synth floorplan place gds signoff signoff-lp signoff-run release signoff-release scan-shift test-scan-shift check-final-floorplan test-check-utilization check-clocks test-check-clocks final-cells xcheck xcheck-final layout-picture test-signoff-checks early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model clean-flow
 .DELETE_ON_ERROR:
 
 print-%:
@@ -405,7 +388,7 @@ TIMING_RISKS_LOG = $(SIGNOFF_OUT)/timing_risks.log
 timing-excerpt:
 	@test -f $(SIGNOFF_OUT)/report.json || { echo "timing-excerpt: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
 	@RISK_SIGNOFF=$(SIGNOFF_OUT) RISK_NETLIST=$(BUILD)/$(FINAL_STAGE).v RISK_LIBS="$(SLOW_CORNER_LIB_FILES)" \
-	  RISK_SDC=$(FUNC_SDC) RISK_ENDPOINT='$(RISK_ENDPOINT)' $(PNR_RUN) scripts/timing_risks.tcl > $(TIMING_RISKS_LOG) 2>&1 \
+	  RISK_SDC=$(FUNC_SDC) RISK_ENDPOINT='$(RISK_ENDPOINT)' RISK_SPEED_GROUPS='$(RISK_SPEED_GROUPS)' $(PNR_RUN) scripts/timing_risks.tcl > $(TIMING_RISKS_LOG) 2>&1 \
 	  || { grep -E '^risk ERROR|^Error' $(TIMING_RISKS_LOG) || tail -20 $(TIMING_RISKS_LOG); exit 1; }
 	@python3 scripts/timing_excerpt.py $(SIGNOFF_OUT) --risks $(TIMING_RISKS_LOG)
 
@@ -433,10 +416,12 @@ VIEW_LIBS_slow = $(SLOW_CORNER_LIB_FILES)
 VIEW_LIBS_typical = $(TYPICAL_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_CORNER_LIB_FILES)
 VIEWS := $(BUILD)/views
-VIEW_INPUTS := flow/views.tcl $(PNR_HOOKS) scripts/views_lef.py scripts/views_geometry.py $(SDC_FILES)
+VIEWS_SCRIPT ?= flow/views.tcl
+VIEW_SDC_DIR ?= constraints
+VIEW_INPUTS := $(VIEWS_SCRIPT) $(PNR_HOOKS) scripts/views_lef.py scripts/views_geometry.py $(SDC_FILES)
 
 define view_step
-echo "views: $(1) $(3)"; VIEW_STEP=$(1) $(2) $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_$(3).log 2>&1 \
+echo "views: $(1) $(3)"; VIEW_STEP=$(1) VIEW_SDC_DIR=$(VIEW_SDC_DIR) $(2) $(PNR_RUN) $(VIEWS_SCRIPT) > $(LOG_DIR)/views_$(3).log 2>&1 \
   || { tail -20 $(LOG_DIR)/views_$(3).log; exit 1; }
 endef
 
@@ -481,3 +466,6 @@ include eco2/eco2.mk
 include tools/eco2.mk
 include eco2/checks.mk
 include eco2/views.mk
+include fast/fast.mk
+include fast/checks.mk
+include fast/views.mk
