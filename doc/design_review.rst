@@ -1009,3 +1009,124 @@ joins the change of release 1.3.
 The runs are those of the top-level testbench, described in the
 specification's verification section. The Murphi models and the testbench
 cases taken from them are described in the protocol models document.
+
+Release 1.4 plan
+----------------
+
+The plan for release 1.4 (release 1.3's design in a new layout at a core
+period of 909 ps, the 1.1 GHz speed grade, signed off as
+``limmat_rop_fast``) was read once before it was filed, against the
+requirements, the plan, its limits and the project as released in 1.3. Its
+findings G1 to G8 and their fixes are part of the plan. Several of them are
+covered by checks on the level's routed layout, which is not built yet, and
+those are marked as not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The locked fault patches edit the copies in
+       ``build/limmat_rop_lp/src`` and ``build/limmat_rop_eco2/src``. Planted
+       for the new level, whose bench reads its own copy, they change nothing
+       that it reads, so the bench passes and the faults item fails.
+     - serious
+     - Two new patches with the same hunks against the level's copy in
+       ``build/limmat_rop_fast/src``, named in the level's configuration:
+       the depth banks' gate enable cut to the read issue
+       (``tests/faults/fast_depth_write_gate.patch``) and the sweep end
+       without its carry (``tests/faults/fast_sweep_carry.patch``).
+     - Sign-off faults item on ``limmat_rop_fast``, where each patch must
+       fail the bench. The depth gate fault fails all twelve runs on the
+       depth wrappers' ``a_clock_on_access``, and the sweep fault fails
+       ``bin_order`` at bin 28. Planted on this level, the released patches
+       leave every run passing, and the item fails (0 of 2).
+     - covered, faults 2 of 2 in a run of lock, design, bench and faults on
+       the level
+   * - G2
+     - The L holds 33,078 um\ :sup:`2`, and the floorplan check wants the
+       starting utilization to round to 52%, so cells and macros may take at
+       most 17,366 um\ :sup:`2`. That leaves about 6,690 um\ :sup:`2` of
+       cells beside the macros' 10,674. A synthesis timed to 909 ps that grew
+       the netlist by 3% would read 52.5% and fail.
+     - serious
+     - Synthesis does not grow the netlist for the new period. The period is
+       recovered after the floorplan by repair, SLVT swaps and placement.
+       Synthesis at 909 ps gives 6,337 um\ :sup:`2` of cells by its own
+       count, against 6,304 at 1,000 ps.
+     - Floorplan check on the level. Its first floorplan report reads
+       52.08% (6,553.8 um\ :sup:`2` of cells and 10,674 of macros in the L's
+       33,078.4).
+     - report 52.08%, floorplan check not yet run on the level
+   * - G3
+     - The timing budget left out two groups that fail at 909 ps:
+       ``u_setup.m1_phase_q`` to ``area_zero_q`` (+43.1 ps in r11, -47.9 ps
+       at 909 ps) and the macro clock gates' enables (+76.1 ps in r11,
+       -14.9 ps at 909 ps). The second comes from release 1.2's tree script,
+       which hangs each gate by the macro pin's arrival. That script also
+       reads its settings from its own folder, so another level can't run it
+       with settings of its own.
+     - serious
+     - Both groups are budgeted. The level's own tree script hangs each macro
+       gate on the branch net that gives the best setup slack over its enable
+       and its macros' pins. The level's stage scripts read their settings
+       from the file that ``LEVEL_SETTINGS`` names.
+     - The group table of the level's run records, and sign-off slack on
+       ``limmat_rop_fast``
+     - not yet run
+   * - G4
+     - The draft limits dropped the 30 ps setup goal, while the depth loop
+       through a typical-only SRAM view becomes critical at 909 ps. The kit's
+       cells are 1.37 to 1.47 times slower at SS than at TT, against the 10%
+       derate that the macro's view gets, so a loop closed with little slack
+       has no margin left for the view.
+     - serious
+     - The locked limits keep setup at least 30 ps at SS, and hold at least
+       8 ps at FF.
+     - Sign-off goals on ``limmat_rop_fast`` (``setup_slack_ns``)
+     - in the locked limits, not yet run
+   * - G5
+     - The workload goal was a formula named ``workload_ns``, which is a
+       figure that the power check measures (the workload on the final
+       netlist at the signed-off period, 26,669.7 ns in release 1.3).
+     - minor
+     - The goal bounds the measured figure, at most 24,300 ns.
+     - Sign-off goals on ``limmat_rop_fast``. The RTL bench takes 26,593
+       cycles for the workload, about 24,170 ns at 909 ps.
+     - in the locked limits, not yet run
+   * - G6
+     - Constraints of the level that sourced the released common file would
+       carry ``set_max_delay 1000`` on the crossings and ``rst_n``, over the
+       909 ps bound, together with its stale ``rst_n`` reason.
+     - minor
+     - The level has common constraints of its own, with bounds of 909 ps and
+       reasons that are true of release 1.3's design.
+     - Sign-off sdc check on ``limmat_rop_fast``, in the early run on the
+       level's placement and in the whole run
+     - covered before routing, sdc 23 of 23 and exceptions 3 of 3 in the
+       early run (bounds of 0.909 ns), whole run not yet run
+   * - G7
+     - The level has no RTL patch, so nothing would make CI run its
+       configuration, and the locked include, the design file and the bench
+       at 909 ps would go unchecked until ``make signoff``.
+     - minor
+     - CI always runs lock, design and bench on the level's configuration
+       (``make fast-bench``, with coverage and mutants).
+     - CI's ``fast-bench`` step
+     - ``make fast-bench`` passes (lock, design, bench, coverage of 99.9% of
+       lines and 99.1% of branches, mutants 30 of 30 and 20 of 20), not yet
+       run in CI
+   * - G8
+     - The fallback, a missed goal left on the pending list, contradicts the
+       release run, since the release bars need nothing open.
+     - minor
+     - In the fallback the release run makes and checks the views without the
+       release bars, and the release record says so.
+     - Release record
+     - not yet run
