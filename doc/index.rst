@@ -22,6 +22,9 @@ ASAP7 at 1.0 GHz.
    * - ``carry_search.rst``
      - every sum and shift of the RTL that feeds a bound, judged for a lost
        carry (release 1.3)
+   * - ``releases.rst``
+     - the release notes: each release's change, sign-off, figures and weak
+       points, newest first
    * - ``eco.rst``
      - the release 1.1 ECO plan and its outcome
    * - ``recovery.rst``

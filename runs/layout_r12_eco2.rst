@@ -35,9 +35,9 @@ behind its send and the middle offset on beat 511 in every release.
 
 The second case was seen on its own in a scratch copy without the hold, since the bench stops after
 ten errors. In Verilator the same cases fail on release 1.2 (bin 28 at cycle 19568, and bin 30 alone
-without the hold) and pass on 1.3. The bench's twelve runs pass on release 1.3's copy in Poppy with
-the assertions on (``make eco2-asserts``) and in the sign-off's bench, coverage and mutant checks
-(``make eco2-bench``: 16 of 16 bench items, coverage 3 of 3, mutants 2 of 2).
+without the hold) and pass on 1.3. The bench's twelve runs pass on release 1.3's copy in the
+simulator with the assertions on (``make eco2-asserts``) and in the sign-off's bench, coverage and
+mutant checks (``make eco2-bench``: 16 of 16 bench items, coverage 3 of 3, mutants 2 of 2).
 
 The changed cone
 ----------------
