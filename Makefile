@@ -114,7 +114,7 @@ gds: $(BUILD)/15_final.gds
 
 # Early sign-off on the placed database
 early: $(BUILD)/9_detail_place.odb.sha
-	signoff run signoff/$(TOP).toml --early $(BUILD)/9_detail_place.def
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(BUILD)/9_detail_place.def
 
 # Floorplan and scan check on the placed database, and its own test on a bad input
 check-floorplan: $(BUILD)/9_detail_place.odb.sha
@@ -137,7 +137,7 @@ equiv: $(BUILD)/equiv.stamp
 
 # Testbench, coverage and mutants through sign-off; the protocol models run outside CI
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 include ci.mk
 
@@ -222,25 +222,25 @@ signoff:
 	echo "signoff: $$failed of 5 levels failed"; \
 	[ $$failed -eq 0 ]
 
-# Release: the full sign-off of every level, then, on release 1.3's layout, the sign-off command's
-# release bars beside the hand-off views with their check and its test, and the comparison of its timing
-# models with release 1.2's, each step run even when one before it failed, with a count at the end
+# Release: the full sign-off of every level, then, on release 1.4's layout, the sign-off command's release
+# bars beside the hand-off views with their check and its test, and the comparison of its timing models with
+# release 1.3's, each step run even when one before it failed, with a count at the end
 release:
 	@passed=0; failed=0; failures=""; \
 	echo "== release signoff"; start=$$(date +%s); \
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff; then passed=$$((passed + 1)); result=pass; \
 	else failed=$$((failed + 1)); failures="$$failures signoff"; result=FAIL; fi; \
 	echo "== release signoff $$result in $$(( $$(date +%s) - start )) s"; \
-	echo "== release signoff-release and views of $(TOP)_eco2, side by side"; start=$$(date +%s); \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_SIGNOFF_LEVEL) $(PINNED_LAYOUT_ECO2) signoff-release \
-	  > $(ECO2_BUILD)/release_signoff.log 2>&1; echo $$? > $(ECO2_BUILD)/release_signoff.status; } & \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_SIGNOFF_LEVEL) $(PINNED_LAYOUT_ECO2) views test-check-views \
-	  compare-views-eco2 test-compare-views \
-	  > $(ECO2_BUILD)/release_views.log 2>&1; echo $$? > $(ECO2_BUILD)/release_views.status; } & \
+	echo "== release signoff-release and views of $(TOP)_fast, side by side"; start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FAST_SIGNOFF_LEVEL) $(PINNED_LAYOUT_FAST) signoff-release \
+	  > $(FAST_BUILD)/release_signoff.log 2>&1; echo $$? > $(FAST_BUILD)/release_signoff.status; } & \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FAST_SIGNOFF_LEVEL) $(PINNED_LAYOUT_FAST) views test-check-views \
+	  compare-views-fast test-compare-views \
+	  > $(FAST_BUILD)/release_views.log 2>&1; echo $$? > $(FAST_BUILD)/release_views.status; } & \
 	wait; \
-	tail -3 $(ECO2_BUILD)/release_signoff.log; grep -E '^(check|note|views|compare)' $(ECO2_BUILD)/release_views.log | tail -30; \
+	tail -3 $(FAST_BUILD)/release_signoff.log; grep -E '^(check|note|views|compare)' $(FAST_BUILD)/release_views.log | tail -30; \
 	for step in release_signoff release_views; do \
-	  if [ "$$(cat $(ECO2_BUILD)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  if [ "$$(cat $(FAST_BUILD)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	echo "== release signoff-release and views in $$(( $$(date +%s) - start )) s"; \

@@ -60,3 +60,15 @@ fast-picture: $(FAST_BUILD)/17_final.odb.sha scripts/layout_picture.py
 	  --mark 'Spare cells=^spare_' --mark 'Macro clock gates=\.u_(clock|read|write)_gate\.'
 
 .PHONY: fast-timing-excerpt fast-picture
+
+# Port registers' clock insertion against release 1.3's, for the integration notes. The faster bin's top is
+# timed again, so the figures are reported and held to no tolerance (the bound given is only there so that
+# the shared clock script prints them).
+fast-port-clocks: $(FAST_BUILD)/$(FAST_FINAL_STAGE).odb.sha
+	@mkdir -p $(FAST_LOGS)
+	@CHECK_DB=$(FAST_BUILD)/$(FAST_FINAL_STAGE).odb SDC_FILE=$(FAST_FUNC_SDC) CHECK_CLOCK_REFERENCE=$(ECO2_BUILD)/$(ECO2_FINAL_STAGE) \
+	  CHECK_CLOCK_TOLERANCE=1000 CHECK_CLOCK_REFERENCE_RUN='$(PNR_RUN)' RESULTS_DIR=$(FAST_BUILD) \
+	  $(PNR_RUN) scripts/check_clocks.tcl > $(FAST_LOGS)/port_clocks.log 2>&1; status=$$?; \
+	  grep '^check port_clock' $(FAST_LOGS)/port_clocks.log | sed 's/^check \(port_clock_[a-z_]*\) pass:/\1:/'; exit $$status
+
+.PHONY: fast-port-clocks
