@@ -21,11 +21,19 @@ proc extract_routed_corners {spef} {
   }
 }
 
-# The kit's hold cells are barred with the other small cells and freed for hold repair alone.
+# The kit's hold cells are barred with the other small cells and freed for hold repair alone. Clocks
+# named in hold_clock_extra are repaired that much further, by a larger hold uncertainty for the repair
+# alone.
 proc repair_hold {margin} {
+  foreach {clock extra} $::hold_clock_extra {
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] [get_clocks $clock]
+  }
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $margin
   set_dont_use $::hold_cells
+  foreach {clock extra} $::hold_clock_extra {
+    set_clock_uncertainty -hold $::hold_uncertainty [get_clocks $clock]
+  }
 }
 
 # Hold buffers added since an earlier census, setup repair's included

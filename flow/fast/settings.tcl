@@ -70,6 +70,12 @@ foreach size {1 2 3 4} {
   }
 }
 set hold_margin 13
+# The fabric's input paths lost 6 ps of hold from global route to sign-off in the level's first layout
+# (+13 ps aimed, +7.0 ps read on ahb_haddr[3] to u_regs.data_reg[1]), since the hclk register that port
+# budgets count from moves with the routed tree. Hold repair aims that much further on hclk, by adding it
+# to the constraints' hold uncertainty for the repair alone.
+set hold_uncertainty 8
+set hold_clock_extra {hclk 6}
 # Setup is repaired with 20 ps in hand, not 1.0's 10: the first layout of this level ended at 26.8 ps in
 # the flow and 34.2 ps at sign-off, against a goal of 30 ps.
 set setup_margin 20
@@ -81,9 +87,10 @@ set recover_setup_floor 45
 
 # Flavour swaps on the routed design
 # Cells on the worst path to each endpoint under the speed target at SS go one flavour faster, RVT to LVT,
-# LVT to SLVT, in rounds, while SLVT stays under speed_slvt_pct of the cells. Sign-off read setup about
-# 7 ps better than the flow's final timing in release 1.2, so the target leaves the goal of 30 ps that much.
-set speed_setup_target 33
+# LVT to SLVT, in rounds, while SLVT stays under speed_slvt_pct of the cells. Sign-off read the input
+# paths of prim_* up to 9 ps worse than the flow's final timing in the level's first layout (+31.8 ps on
+# prim_data[34] against the flow's +40.6 ps at its worst), so the target leaves the goal of 30 ps 15 ps.
+set speed_setup_target 45
 set speed_endpoints 5000
 set speed_rounds 6
 set speed_slvt_pct 20
