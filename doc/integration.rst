@@ -668,3 +668,53 @@ it. The early arcs and the AHB input checks (+202.3 ps on
 ``ahb_hwdata[31]``) were not broken down, though the same placement puts
 those registers far from their pins too. Release 1.3 keeps release 1.2's
 placement and cells on these paths.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's design laid out again for the faster bin, with
+``clk`` at 909 ps (1.1 GHz) and ``hclk`` at 400 MHz as before. A top for the
+faster bin takes it in the same place as releases 1.0 to 1.3:
+
+- The abstract's footprint, the ports, the pin shapes and the pin order are
+  release 1.3's (the level's frozen check against release 1.3's final
+  layout), and so are the supply straps on M9.
+- The ports behave as in release 1.3, one cycle of ``clk`` now being 909 ps.
+  The port budgets keep their values in ps (``prim_*`` 550, ``disp_*`` and
+  ``shd_*`` 400, ``axi_*`` 500, ``ahb_*`` 1250), so the top's side of each
+  interface keeps its delay. ``rst_n`` must still be held low for four
+  ``hclk`` cycles, and its wire and the crossings are bounded by one core
+  period, 909 ps.
+- Everything inside the outline is new: placement, clock trees, scan chains
+  (16, of 718 or 717 flops on ``clk`` and 199 on ``hclk``) and spare cells.
+  The faster bin's top is timed again with release 1.4's views, so the port
+  registers' clock is not held to release 1.3's. It moved by the amounts
+  below.
+
+.. list-table:: Mean clock arrival at the port registers, layout runs r12 and r13, extracted wires (ps)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Release 1.3
+     - Release 1.4
+     - Change
+   * - ``clk``, SS
+     - 266.4
+     - 268.1
+     - +1.7
+   * - ``clk``, FF
+     - 162.0
+     - 162.6
+     - +0.7
+   * - ``hclk``, SS
+     - 171.6
+     - 163.0
+     - -8.6
+   * - ``hclk``, FF
+     - 103.0
+     - 92.5
+     - -10.5
+
+``make fast-port-clocks`` measures both layouts in one run (679 of the
+level's ``clk`` port registers against 685 of release 1.3's, 115 ``hclk``
+ones against 116).

@@ -988,6 +988,192 @@ clock trees, scan chains, fill and ties stay as they are. Six nets are routed
 again: the gate's three inputs, its output, the old input's net and the
 group's tie net. Layout run r12 records the attempts and figures.
 
+Release 1.4 speed grade
+-----------------------
+
+The GPU's faster bin runs its four slices at 1.1 GHz, 17.6 Gpixel/s. Release
+1.4 is the same design (release 1.3's RTL and testbench) laid out again for a
+core period of 909 ps as the level ``limmat_rop_fast``, in release 1.0's
+outline with the same ports, pin shapes and pin order, so that the top's
+floorplan does not change. ``hclk`` stays at 400 MHz, and scan shift stays at
+100 MHz. The port budgets keep their values in ps, since the outside of each
+interface keeps its delay at the faster clock, so the block's share of each
+core period shrinks by the full 91 ps.
+
+Period budget
+~~~~~~~~~~~~~
+
+A register path at SS has 909 ps less 30 ps of setup uncertainty, and 5% OCV
+on the data path (879 / 1.05) takes 42 ps more, so 837 ps are left for logic
+and wire. The level keeps the 30 ps of setup margin of releases 1.2 and 1.3,
+because paths through the SRAMs rest on typical-only views, so a path closes
+at 807 ps. The port paths have less:
+
+.. list-table:: Port paths at 909 ps (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left in the block
+     - After uncertainty and OCV
+     - With the 30 ps margin
+   * - ``prim_*``
+     - 550
+     - 359
+     - 313
+     - 283
+   * - ``axi_*``
+     - 500
+     - 409
+     - 361
+     - 331
+   * - ``disp_*``, ``shd_*``
+     - 400
+     - 509
+     - 456
+     - 426
+   * - ``ahb_*`` (``hclk``, 2.5 ns)
+     - 1250
+     - 1250
+     - 1162
+     - 1132
+
+Every port has its own register inside the block, so an input path is the
+port's buffer, at most a gate or two and the register's setup. The tightest
+are the ``prim_*`` inputs into the primitive word registers and ``axi_wready``
+into the resolve unit's output clock gate, whose enable is checked against
+the gate's own clock.
+
+The depth loop at 909 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - Clock period
+     - 909
+   * - Setup uncertainty
+     - -30
+   * - 5% OCV on the data path (879 / 1.05)
+     - -42
+   * - Available
+     - 837
+   * - SRAM read, 220 ps derated by 10%
+     - 242
+   * - SRAM setup
+     - 55
+   * - Byte compare and merge across the slices
+     - 150
+   * - Select
+     - 40
+   * - Left for wire and clock skew
+     - 350
+
+Groups at 909 ps
+~~~~~~~~~~~~~~~~
+
+Taken straight from release 1.3's layout, eight groups of paths would stand
+at the following slack at 909 ps (release 1.3's sign-off slack less 91 ps),
+and each needs 30 ps. The last column is release 1.4's layout (run r13e),
+timed on its sign-off run's parasitics:
+
+.. list-table:: Groups of paths, worst setup slack at SS (ps)
+   :header-rows: 1
+   :widths: 30 13 13 13 31
+
+   * - Group
+     - Release 1.3 at 1000 ps
+     - Less 91 ps
+     - Release 1.4 at 909 ps
+     - What closed it
+   * - Blend lanes' products
+     - +39.4
+     - -51.6
+     - +51.8
+     - synthesis and repair for 909 ps, with SLVT on 46% of the blend
+       lanes' cells
+   * - ``u_setup.m1_phase_q`` to ``u_setup.area_zero_q``
+     - +43.3
+     - -47.7
+     - +56.3
+     - synthesis and repair, SLVT on 12% of the setup unit's cells
+   * - Fine raster copy to the pixel evaluators
+     - +52.0
+     - -39.0
+     - +70.0
+     - synthesis and repair
+   * - Setup coefficients to the raster
+     - +62.3
+     - -28.7
+     - +58.8
+     - synthesis and repair
+   * - Macro clock-gate enables
+     - +76.1 (release 1.2)
+     - -14.9
+     - +63.5
+     - each gate hung where its enable and macros time best
+   * - Depth loop
+     - +82.1
+     - -8.9
+     - +65.4
+     - the slices at their channels, as before, with SLVT on 26% of the
+       depth unit's cells
+   * - Resolve to the ``axi_*`` outputs
+     - +142.2
+     - +51.2
+     - +52.5
+     - nothing new
+   * - Stall copies to every load
+     - +229.5
+     - +138.5
+     - +158.6
+     - nothing new
+
+The binding paths at 909 ps are port paths instead: ``prim_valid`` into the
+primitive word registers' clock gates (+45.5 ps at sign-off) and
+``axi_wready`` into the resolve unit's output clock gate (+50.5 ps), whose
+enables are checked against the gates' own early clock.
+
+Synthesis is not asked to close these. At the floorplan, the synthesized
+netlist and the macros must take 52% of the L (the floorplan check rounds the
+starting utilization), which leaves about 6,690 um\ :sup:`2` of cells. The
+level's synthesis at 909 ps gives 6,554 um\ :sup:`2` at the floorplan, 52.08%,
+about the same as at 1,000 ps. The period is then recovered by repair after
+placement, after the trees and after global routing, by flavour swaps on the
+routed design, and by the placement of the macro clock gates.
+
+Flavours
+~~~~~~~~
+
+Synthesis maps with every flavour and takes SLVT where a path needs it
+(10.2% of its cells at 909 ps, against 8.2% at 1,000 ps). Repair sizes and
+swaps flavours on the failing paths. After routing, a stage of our own takes
+every cell on the worst path to each endpoint under 45 ps at SS one flavour
+faster (RVT to LVT, LVT to SLVT), in rounds, and takes back any swap that
+drops hold at FF under 13 ps. The target is 15 ps over the goal because
+sign-off read the ``prim_*`` input paths up to 9 ps worse than the flow's
+final timing. The same stage then takes cells with more than 60 ps of setup
+slack one flavour slower for power. SLVT stays below 20% of the cells by the
+stage's own cap, against the specification's 28%. At TT an SLVT inverter
+leaks about ten times as much as an LVT one and a hundred times as much as
+an RVT one (5.06 nW, 0.49 nW and 0.05 nW for ``INVx1``), so every SLVT cell
+is placed where a path needs it, and the power swaps take back what the
+slack allows. Release 1.4's layout ends with 7,972 SLVT cells (15.5%, over
+half of them in the blend lanes), and its leakage in the workload run is
+1.37 mW of 68.76 mW.
+
+Other corners
+~~~~~~~~~~~~~
+
+Only SS binds setup. The kit's cells are 1.37 to 1.47 times faster at TT
+than at SS, so at TT every path is expected to have over 100 ps to spare, and
+at FF more again (release 1.4 reads +135.4 ps at TT and +179.4 ps at FF).
+Hold binds at FF, where the goal keeps 8 ps. The repairs aim hold at 13 ps
+on ``clk`` and 19 ps on ``hclk``, since the fabric's input paths lost 6 ps
+between global routing and sign-off in the first layout, and release 1.4
+reads +12.5 ps at FF.
+
 Verification
 ------------
 

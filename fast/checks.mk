@@ -72,3 +72,9 @@ fast-port-clocks: $(FAST_BUILD)/$(FAST_FINAL_STAGE).odb.sha
 	  grep '^check port_clock' $(FAST_LOGS)/port_clocks.log | sed 's/^check \(port_clock_[a-z_]*\) pass:/\1:/'; exit $$status
 
 .PHONY: fast-port-clocks
+
+# Cells by unit and flavour of the level's final layout, for the run record
+fast-flavours: $(FAST_BUILD)/$(FAST_FINAL_STAGE).odb.sha
+	$(PYTHON_EXE) scripts/flavour_census.py $(FAST_BUILD)/$(FAST_FINAL_STAGE).def --out $(FAST_REPORTS)/flavour_census.rst
+
+.PHONY: fast-flavours

@@ -230,3 +230,50 @@ sign-off's cell and macro area (taps aside) for runs that went through sign-off.
      - -
      - 408, 0 (s/o) / 0
      - 18,629 (s/o)
+   * - r13a
+     - layout_r13_fast
+     - release 1.4 at 909 ps with release 1.2's stage scripts, to global route
+     - +24.9
+     - 0
+     - +13.0
+     - 0
+     - not run
+     - 18,833
+   * - r13b
+     - layout_r13_fast
+     - the level's own stages, macro gates hung for the most slack; flow's final timing
+     - +33.8
+     - 0
+     - +10.6
+     - 0
+     - 408 / not run
+     - -
+   * - r13c
+     - layout_r13_fast
+     - macro gates nearest the register mean among those with 60 ps; flow's final timing
+     - +29.8
+     - 0
+     - +10.4
+     - 0
+     - 408 / not run
+     - -
+   * - r13d
+     - layout_r13_fast
+     - spares in the upper arm's pin channels, flavour stage at 33 ps; sign-off stopped after its slack
+       items, hold under the goal
+     - +31.8 (s/o)
+     - 0
+     - +7.0 (s/o)
+     - 0
+     - 408 / not run
+     - -
+   * - r13e
+     - layout_r13_fast
+     - hold repaired 6 ps further on hclk, flavour stage at 45 ps; full sign-off (30 passed, record not
+       yet written), the release run's layout is the same
+     - +45.5 (s/o)
+     - 0
+     - +12.5 (s/o)
+     - 0
+     - 408, 0 (s/o) / 0
+     - 18,716 (s/o)
