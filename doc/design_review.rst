@@ -1018,8 +1018,7 @@ period of 909 ps, the 1.1 GHz speed grade, signed off as
 ``limmat_rop_fast``) was read once before it was filed, against the
 requirements, the plan, its limits and the project as released in 1.3. Its
 findings G1 to G8 and their fixes are part of the plan. Several of them are
-covered by checks on the level's routed layout, which is not built yet, and
-those are marked as not yet run.
+covered by checks on the level's routed layout, layout run r13e.
 
 .. list-table::
    :header-rows: 1
@@ -1063,7 +1062,8 @@ those are marked as not yet run.
      - Floorplan check on the level. Its first floorplan report reads
        52.08% (6,553.8 um\ :sup:`2` of cells and 10,674 of macros in the L's
        33,078.4).
-     - report 52.08%, floorplan check not yet run on the level
+     - covered, the level's floorplan check passes on layout run r13e
+       (starting 52.08%, placed 57.0% of the L)
    * - G3
      - The timing budget left out two groups that fail at 909 ps:
        ``u_setup.m1_phase_q`` to ``area_zero_q`` (+43.1 ps in r11, -47.9 ps
@@ -1079,7 +1079,9 @@ those are marked as not yet run.
        from the file that ``LEVEL_SETTINGS`` names.
      - The group table of the level's run records, and sign-off slack on
        ``limmat_rop_fast``
-     - not yet run
+     - covered in layout run r13e: ``area_zero_q`` +56.3 ps and the macro
+       gates' enables +63.5 ps at SS on sign-off's parasitics, sign-off
+       setup +45.5 ps
    * - G4
      - The draft limits dropped the 30 ps setup goal, while the depth loop
        through a typical-only SRAM view becomes critical at 909 ps. The kit's
@@ -1090,7 +1092,8 @@ those are marked as not yet run.
      - The locked limits keep setup at least 30 ps at SS, and hold at least
        8 ps at FF.
      - Sign-off goals on ``limmat_rop_fast`` (``setup_slack_ns``)
-     - in the locked limits, not yet run
+     - covered, goals 8 of 8 on layout run r13e (setup +45.5 ps, hold
+       +12.5 ps)
    * - G5
      - The workload goal was a formula named ``workload_ns``, which is a
        figure that the power check measures (the workload on the final
@@ -1099,7 +1102,9 @@ those are marked as not yet run.
      - The goal bounds the measured figure, at most 24,300 ns.
      - Sign-off goals on ``limmat_rop_fast``. The RTL bench takes 26,593
        cycles for the workload, about 24,170 ns at 909 ps.
-     - in the locked limits, not yet run
+     - covered, goals 8 of 8 on layout run r13e with ``workload_ns``
+       24,199.7 ns (the bench's clock runs at 910 ps, since its time
+       precision is 1 ps)
    * - G6
      - Constraints of the level that sourced the released common file would
        carry ``set_max_delay 1000`` on the crossings and ``rst_n``, over the
@@ -1109,8 +1114,8 @@ those are marked as not yet run.
        reasons that are true of release 1.3's design.
      - Sign-off sdc check on ``limmat_rop_fast``, in the early run on the
        level's placement and in the whole run
-     - covered before routing, sdc 23 of 23 and exceptions 3 of 3 in the
-       early run (bounds of 0.909 ns), whole run not yet run
+     - covered, sdc 23 of 23 and exceptions 3 of 3 in the early run and in
+       the whole run on layout run r13e (bounds of 0.909 ns)
    * - G7
      - The level has no RTL patch, so nothing would make CI run its
        configuration, and the locked include, the design file and the bench
