@@ -2,7 +2,7 @@ Limmat-ROP documents
 ====================
 
 Limmat-ROP is the raster and output-merge slice of the GPU, hardened flat on
-ASAP7 at 1.0 GHz.
+ASAP7 at 1.0 GHz and, from release 1.4, at 1.1 GHz for the faster bin.
 
 .. list-table::
    :header-rows: 1
@@ -11,7 +11,7 @@ ASAP7 at 1.0 GHz.
      - Contents
    * - ``spec.rst``
      - the specification: design, pipeline, stall, memories, clocks, floorplan,
-       budgets, verification and results
+       budgets, the 1.1 GHz speed grade, verification and results
    * - ``interface.rst``
      - ports, record and field packing, arithmetic, registers, resets and the
        outcome where requests meet

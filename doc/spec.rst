@@ -1300,6 +1300,16 @@ to a neighbouring offset or past them, and the case would then pass without
 testing the beat. Its fault case takes the carry out of the sweep end again.
 The project's scripts also count the spare cells, used and unused.
 
+Release 1.4 runs the same twelve runs on its own patched copy with ``clk``
+at 909 ps (sign-off passes the design file's period to the testbench, whose
+1 ps precision makes it 910 ps). Its two fault cases are release 1.2's and
+1.3's, made again on the level's copy, and both fail the testbench: the
+depth gate's fault all twelve runs on ``a_clock_on_access``, the sweep carry
+``bin_order`` at bin 28. In the workload run the block takes 26,593 cycles
+(24,199.7 ns), 77 fewer than at 1.0 GHz. The fabric's side of the testbench
+runs on ``hclk``, which stays at 400 MHz, so its writes fall on other core
+cycles; which of them gives the 77 cycles was not traced.
+
 Results
 -------
 
@@ -1439,3 +1449,55 @@ hold the change to metal:
      - 3% at most
      - 2.02%
      - layout run r12, sign-off
+
+Release 1.4 (layout run r13) is release 1.3's design laid out again for a
+core period of 909 ps, signed off at the speed grade's goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 28 24
+
+   * - Figure
+     - Goal
+     - Measured
+     - Source
+   * - Setup slack at SS, 909 ps
+     - 30 ps or more
+     - +45.5 ps (estimate)
+     - layout run r13, sign-off
+   * - Hold slack at FF
+     - 8 ps or more
+     - +12.5 ps (estimate)
+     - layout run r13, sign-off
+   * - Power
+     - 71.5 mW at most
+     - 68.76 mW (estimate), of which 55.00 mW in the macros
+     - layout run r13, sign-off
+   * - Workload time, blend lanes
+     - at most 24,300 ns, 4
+     - 24,199.7 ns (26,593 cycles), 4
+     - ``workload`` run
+   * - Cell area
+     - 8,450 um\ :sup:`2` at most
+     - 8,041.9 um\ :sup:`2`
+     - layout run r13, sign-off
+   * - In-bin rate (quads per 1000 cycles)
+     - 900 or more
+     - 966
+     - ``workload`` run
+   * - Starting utilization
+     - 52%
+     - 52.08% in release 1.0's outline
+     - floorplan of run r13
+   * - Placed cells
+     -
+     - 51,319, 520 of them spare cells
+     - layout run r13, sign-off
+   * - Static IR drop
+     - 3% at most
+     - 2.24%
+     - layout run r13, sign-off
+   * - SLVT share
+     - 28% at most
+     - 15.5%
+     - final netlist of run r13
