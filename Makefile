@@ -384,11 +384,12 @@ test-congestion-map: $(CONGESTION_GUIDES)
 # SIGNOFF_OUT, and the worst setup path of each of the specification's timing risks, timed on that
 # run's own parasitics. The risk session's log stays with the run it was timed on.
 TIMING_RISKS_LOG = $(SIGNOFF_OUT)/timing_risks.log
+RISK_SCRIPT ?= scripts/timing_risks.tcl
 
 timing-excerpt:
 	@test -f $(SIGNOFF_OUT)/report.json || { echo "timing-excerpt: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
 	@RISK_SIGNOFF=$(SIGNOFF_OUT) RISK_NETLIST=$(BUILD)/$(FINAL_STAGE).v RISK_LIBS="$(SLOW_CORNER_LIB_FILES)" \
-	  RISK_SDC=$(FUNC_SDC) RISK_ENDPOINT='$(RISK_ENDPOINT)' RISK_SPEED_GROUPS='$(RISK_SPEED_GROUPS)' $(PNR_RUN) scripts/timing_risks.tcl > $(TIMING_RISKS_LOG) 2>&1 \
+	  RISK_SDC=$(FUNC_SDC) RISK_ENDPOINT='$(RISK_ENDPOINT)' $(PNR_RUN) $(RISK_SCRIPT) > $(TIMING_RISKS_LOG) 2>&1 \
 	  || { grep -E '^risk ERROR|^Error' $(TIMING_RISKS_LOG) || tail -20 $(TIMING_RISKS_LOG); exit 1; }
 	@python3 scripts/timing_excerpt.py $(SIGNOFF_OUT) --risks $(TIMING_RISKS_LOG)
 

@@ -170,7 +170,7 @@ eco-picture: $(ECO_BUILD)/e4_final.odb.sha scripts/layout_picture.py
 
 # The patched copy's bench, coverage and mutants through sign-off, for CI
 eco-bench: $(ECO_BUILD)/src.stamp
-	signoff run signoff/$(TOP)_$(ECO_NAME).toml -D build=$(ECO_BUILD) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(TOP)_$(ECO_NAME).toml -D build=$(ECO_BUILD) --only lock,design,bench,coverage,mutants \
 	  --out $(ECO_BUILD)/signoff_bench
 
 .PHONY: eco-bench

@@ -49,7 +49,7 @@ fast-early: $(FAST_BUILD)/9_detail_place.odb.sha
 # Timing excerpt of the level's sign-off run, with the groups that the speed grade budgets
 fast-timing-excerpt:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FAST_SIGNOFF_LEVEL) $(PINNED_LAYOUT_FAST) \
-	  RISK_SPEED_GROUPS=1 timing-excerpt
+	  RISK_SCRIPT=scripts/timing_groups.tcl timing-excerpt
 
 # Picture of the level's final layout with the spare cells and the macros' clock gates ringed:
 # runs/layout_$(RUN).png (make fast-picture RUN=r13)

@@ -110,20 +110,6 @@ set rows [list \
   [list 4c "fine raster copy to the pixel evaluators" \
      [registers {u_raster_fine.edge_d*_q*} {u_raster_fine.depth_d*_q*}] [registers {u_raster_fine.g_pixel*}]]]
 
-# Groups that the speed grade budgets beside the risks, where the make call asks for them
-if {[info exists ::env(RISK_SPEED_GROUPS)] && $::env(RISK_SPEED_GROUPS) ne ""} {
-  set macro_gates {}
-  foreach pin [get_pins -hierarchical */ENA] {
-    if {[regexp {u_(clock|read|write)_gate} [get_full_name $pin]]} {
-      lappend macro_gates $pin
-    }
-  }
-  lappend rows \
-    [list 6a "blend lanes' products" [registers {u_color.blend.*}] [registers {u_color.blend.*product*}]] \
-    [list 6b "setup phase to the zero-area flag" [registers {u_setup.m1_phase_q*}] [registers {u_setup.area_zero_q*}]] \
-    [list 6c "macro clock-gate enables" any $macro_gates]
-}
-
 # A changed endpoint, where the make call names one
 if {[info exists ::env(RISK_ENDPOINT)] && $::env(RISK_ENDPOINT) ne ""} {
   lappend rows [list 5 "changed endpoint" any [get_pins $::env(RISK_ENDPOINT)]]
