@@ -150,9 +150,8 @@ proc pin_of {iterm} {
 }
 
 # Root delay
-# The top balances its own tree to release 1.1's insertion delay at the port registers. Built with 1.0's
-# settings, this layout's hclk tree reached its port registers 28.9 ps earlier than 1.1's at SS and
-# 11.4 ps at FF on extracted wires, so buffers stand between the port and the tree's root.
+# Release 1.2 put buffers between the hclk port and its tree's root to keep its port registers near
+# release 1.1's insertion delay. The speed grade keeps them, so that its trees start as release 1.3's do.
 foreach {clock count} $clock_root_delay {
   set port_net [[$block findBTerm $clock] getNet]
   for {set i 0} {$i < $count} {incr i} {

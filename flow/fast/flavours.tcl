@@ -229,4 +229,11 @@ if {$slvt_pct > $slvt_limit_pct} {
   error [format "flavours: SLVT share %.1f%% is over %d%%" $slvt_pct $slvt_limit_pct]
 }
 
+# The swaps judge each cell by its own pins, so a side path through a swapped cell's driver could still
+# lose slack. The stage stops if the design ends more than 1 ps under what the speed rounds reached.
+set floor [expr {min($speed_setup, $swap_setup_floor) - 1.0}]
+if {[sta::worst_slack -max] < $floor} {
+  error [format "flavours: setup %.1f ps is under %.1f ps after the swaps" [sta::worst_slack -max] $floor]
+}
+
 save_stage 16_flavours

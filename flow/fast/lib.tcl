@@ -25,6 +25,13 @@ proc extract_routed_corners {spef} {
 # named in hold_clock_extra are repaired that much further, by a larger hold uncertainty for the repair
 # alone.
 proc repair_hold {margin} {
+  set common [file join [file dirname $::env(SDC_FILE)] common.sdc]
+  set file [open $common]
+  set text [read $file]
+  close $file
+  if {![regexp {set_clock_uncertainty -hold (\S+) \[get_clocks \{clk hclk\}\]} $text -> value] || $value != $::hold_uncertainty} {
+    error "repair: $common does not set the hold uncertainty of $::hold_uncertainty that hold_clock_extra adds to"
+  }
   foreach {clock extra} $::hold_clock_extra {
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] [get_clocks $clock]
   }

@@ -45,12 +45,12 @@ set spare_channel_clearance 0.5
 # The macros' own clock gates, each driving its macro pin through a buffer at the macro's pin edge
 set macro_gate_patterns {*u_clock_gate* *u_read_gate* *u_write_gate*}
 set macro_gate_offset 1.5
-# Buffers between a clock port and its tree's root, by clock, so that the port registers' insertion
-# delay stays near release 1.1's
+# Buffers between a clock port and its tree's root, by clock, as in release 1.2
 set clock_root_delay {hclk 2}
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
-# Each macro gate hangs on the net of its branch where its enable and macros time best, within this
-# window around the register mean at the macro pin (ps)
+# Each macro gate hangs on a net of its branch within macro_gate_window of the register mean at the macro
+# pin: the one nearest the mean among those whose enable and macro pins keep macro_gate_slack of setup
+# slack, or else the one with the most slack (ps)
 set macro_gate_window 60
 set macro_gate_slack 60
 
@@ -73,11 +73,11 @@ set hold_margin 13
 # The fabric's input paths lost 6 ps of hold from global route to sign-off in the level's first layout
 # (+13 ps aimed, +7.0 ps read on ahb_haddr[3] to u_regs.data_reg[1]), since the hclk register that port
 # budgets count from moves with the routed tree. Hold repair aims that much further on hclk, by adding it
-# to the constraints' hold uncertainty for the repair alone.
+# to the constraints' hold uncertainty for the repair alone. The repair checks hold_uncertainty against the
+# level's common constraints before it changes anything.
 set hold_uncertainty 8
 set hold_clock_extra {hclk 6}
-# Setup is repaired with 20 ps in hand, not 1.0's 10: the first layout of this level ended at 26.8 ps in
-# the flow and 34.2 ps at sign-off, against a goal of 30 ps.
+# Setup is repaired with 20 ps in hand, as in release 1.2.
 set setup_margin 20
 
 # Global route

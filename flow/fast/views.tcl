@@ -3,8 +3,8 @@
 
 source [file join [file dirname [info script]] .. lib.tcl]
 
-# The final stage is 15_final, or the last stage of an ECO
-set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "15_final"}]
+# The level's final stage, 17_final unless make names another
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "17_final"}]
 read_db [stage_file $final_stage]
 set views [file join $::env(RESULTS_DIR) views]
 file mkdir $views
