@@ -1073,10 +1073,12 @@ covered by checks on the level's routed layout, layout run r13e.
        reads its settings from its own folder, so another level can't run it
        with settings of its own.
      - serious
-     - Both groups are budgeted. The level's own tree script hangs each macro
-       gate on the branch net that gives the best setup slack over its enable
-       and its macros' pins. The level's stage scripts read their settings
-       from the file that ``LEVEL_SETTINGS`` names.
+     - Both groups are budgeted. The level's own tree script times each macro
+       gate's enable and its macros' pins on every net of its branch within
+       60 ps of the register mean, and hangs the gate on the one nearest the
+       mean that leaves 60 ps of setup slack, or else on the one with the
+       most. The level's stage scripts read their settings from the file
+       that ``LEVEL_SETTINGS`` names.
      - The group table of the level's run records, and sign-off slack on
        ``limmat_rop_fast``
      - covered in layout run r13e: ``area_zero_q`` +56.3 ps and the macro

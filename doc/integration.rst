@@ -678,7 +678,8 @@ faster bin takes it in the same place as releases 1.0 to 1.3:
 
 - The abstract's footprint, the ports, the pin shapes and the pin order are
   release 1.3's (the level's frozen check against release 1.3's final
-  layout), and so are the supply straps on M9.
+  layout). The supply straps on M9 come from the same power-grid stage as
+  release 1.3's, which the frozen check does not cover.
 - The ports behave as in release 1.3, one cycle of ``clk`` now being 909 ps.
   The port budgets keep their values in ps (``prim_*`` 550, ``disp_*`` and
   ``shd_*`` 400, ``axi_*`` 500, ``ahb_*`` 1250), so the top's side of each

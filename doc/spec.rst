@@ -1112,7 +1112,9 @@ timed on its sign-off run's parasitics:
      - +76.1 (release 1.2)
      - -14.9
      - +63.5
-     - each gate hung where its enable and macros time best
+     - each gate hung, within 60 ps of the register mean, on the net
+       nearest the mean that leaves its enable and macros 60 ps, or else
+       on the one with the most slack
    * - Depth loop
      - +82.1
      - -8.9
@@ -1157,9 +1159,9 @@ final timing. The same stage then takes cells with more than 60 ps of setup
 slack one flavour slower for power. SLVT stays below 20% of the cells by the
 stage's own cap, against the specification's 28%. At TT an SLVT inverter
 leaks about ten times as much as an LVT one and a hundred times as much as
-an RVT one (5.06 nW, 0.49 nW and 0.05 nW for ``INVx1``), so every SLVT cell
-is placed where a path needs it, and the power swaps take back what the
-slack allows. Release 1.4's layout ends with 7,972 SLVT cells (15.5%, over
+an RVT one (5.06 nW, 0.49 nW and 0.05 nW for ``INVx1``). The power swaps
+take SLVT back only where a cell keeps more than 60 ps, so cells that
+synthesis or repair made SLVT on paths that end with 45 to 60 ps keep it. Release 1.4's layout ends with 7,972 SLVT cells (15.5%, over
 half of them in the blend lanes), and its leakage in the workload run is
 1.37 mW of 68.76 mW.
 

@@ -62,7 +62,7 @@ final timing read +40.6 ps of setup and +9.9 ps of hold. Sign-off read less on t
 The fabric's input paths lose hold from global route on because the ``hclk`` register that the port
 budgets count from, the one nearest the mean arrival, moves with the routed tree. In r13d it was
 ``u_state_cdc.held[21]`` at 85.9 ps, while ``u_regs.data_reg[1]`` was clocked at 100.9 ps. r13d's
-sign-off was stopped after its slack items.
+sign-off was stopped after its IR drop item, before its goals.
 
 r13e repairs hold 6 ps further on ``hclk`` (the repairs add 6 ps to its hold uncertainty for the
 repair alone) and swaps every path under 45 ps at SS, 15 ps above the goal. It is release 1.4's layout.
@@ -241,7 +241,8 @@ enables from release 1.2's record).
 
 The worst paths are now port paths: ``prim_valid`` into the primitive word registers' clock gate
 (+45.5 ps), a scan input (+50.3 ps) and ``axi_wready`` into resolve's output clock gate (+50.5 ps).
-The worst hold paths at FF are scan links in setup and the fine raster (+12.5 to +13.4 ps). The
+The worst hold paths at FF are scan links in setup, the fine raster and a blend lane (+12.5 to +13.4
+ps). The
 ``ahb_*`` inputs that failed r13d now have more than 13 ps.
 
 Cells and power by class
@@ -355,6 +356,13 @@ Not checked, or weak
 - The flow's final timing reads the port paths up to 9 ps better than sign-off, and the flavour stage's
   15 ps over the goal rests on r13d's gap alone.
 - The macro gates' choice reads slack on placement estimates before any repair, so the chosen net is
-  the best by that estimate, not by sign-off.
+  the best by that estimate, not by sign-off. For ``u_depth.g_slice[1]`` no net left 60 ps, and the
+  gate took the net with the most estimated slack (+1.4 ps before repair, +34.4 ps from the mean).
+- SLVT is placed by synthesis, by repair and by the flavour stage on paths under 45 ps, and taken back
+  only where a cell keeps more than 60 ps, so cells on paths that end with 45 to 60 ps keep theirs.
+- The flavour stage judges each swap by its own cell's pins, and stops only if the design ends more
+  than 1 ps under what its speed rounds reached.
+- The views' fast-corner timing model is named ``limmat_rop_fast.lib``, as for every release, which
+  reads like the level's name.
 
 The layout picture of r13e is ``runs/layout_r13.png``.

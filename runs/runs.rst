@@ -259,8 +259,8 @@ sign-off's cell and macro area (taps aside) for runs that went through sign-off.
      - -
    * - r13d
      - layout_r13_fast
-     - spares in the upper arm's pin channels, flavour stage at 33 ps; sign-off stopped after its slack
-       items, hold under the goal
+     - spares in the upper arm's pin channels, flavour stage at 33 ps; sign-off stopped after its IR
+       drop item, hold under the goal
      - +31.8 (s/o)
      - 0
      - +7.0 (s/o)
