@@ -183,11 +183,15 @@ ECO_LEVEL = BUILD=$(ECO_BUILD) FINAL_STAGE=e4_final SIGNOFF_CONFIG=signoff/$(TOP
 
 # Every level: release 1.0's layout, the ECO on it, release 1.2's own layout, release 1.3's change on it and
 # release 1.4's own layout, then the five sign-offs side by side, SIGNOFF_PARALLEL at a time with
-# SIGNOFF_JOBS threads each, so that together they hold no more threads than the machine's cores, each with
-# its own log and verdict
+# SIGNOFF_JOBS threads each, so that together they hold no more threads than the machine's cores and no
+# more memory than it has, each with its own log and verdict. Five at a time with three threads each ran
+# a machine of 15 cores and 48 GB out of memory, and the kernel killed one sign-off: a level is given
+# SIGNOFF_LEVEL_GB of the machine's memory, which makes two at a time with seven threads each there.
 SIGNOFF_LEVEL_LOG = $(1)/signoff_level.log
-SIGNOFF_JOBS ?= 3
-SIGNOFF_PARALLEL ?= 5
+SIGNOFF_LEVEL_GB ?= 20
+MACHINE_GB := $(shell awk '/^MemTotal:/ {print int($$2 / 1048576)}' /proc/meminfo)
+SIGNOFF_PARALLEL ?= $(shell n=$$(( $(MACHINE_GB) / $(SIGNOFF_LEVEL_GB) )); [ $$n -ge 1 ] || n=1; [ $$n -le 5 ] || n=5; echo $$n)
+SIGNOFF_JOBS ?= $(shell j=$$(( $$(nproc) / $(SIGNOFF_PARALLEL) )); [ $$j -ge 1 ] || j=1; echo $$j)
 SIGNOFF_BUILDS = $(BUILD) $(ECO_BUILD) $(LP_BUILD) $(ECO2_BUILD) $(FAST_BUILD)
 
 # One level's sign-off in the background, once fewer than SIGNOFF_PARALLEL are running
@@ -201,6 +205,8 @@ signoff: SHELL := /bin/bash
 signoff:
 	@if [ $$(( $(SIGNOFF_JOBS) * $(SIGNOFF_PARALLEL) )) -gt $$(nproc) ]; then \
 	  echo "signoff: $(SIGNOFF_PARALLEL) levels of $(SIGNOFF_JOBS) threads exceed the $$(nproc) cores"; exit 1; fi
+	@if [ $$(( $(SIGNOFF_LEVEL_GB) * $(SIGNOFF_PARALLEL) )) -gt $(MACHINE_GB) ] && [ $(SIGNOFF_PARALLEL) -gt 1 ]; then \
+	  echo "signoff: $(SIGNOFF_PARALLEL) levels of $(SIGNOFF_LEVEL_GB) GB exceed the machine's $(MACHINE_GB) GB"; exit 1; fi
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds || { echo "signoff: no GDS of $(TOP) to judge"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco || { echo "signoff: no ECO layout to judge"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lp-gds || { echo "signoff: no layout of $(TOP)_lp to judge"; exit 1; }
