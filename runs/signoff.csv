@@ -53,6 +53,24 @@ limmat_rop_eco2,setup_slack_ns,0.039447
 limmat_rop_eco2,synth_cells,43289
 limmat_rop_eco2,timed_endpoints,47252
 limmat_rop_eco2,wire_length_um,407237
+limmat_rop_fast,bench_bin_quads_per_kcycle,966
+limmat_rop_fast,bench_blend_lanes,4
+limmat_rop_fast,bench_cycles,26593
+limmat_rop_fast,bench_run_quads_per_kcycle,878
+limmat_rop_fast,cell_area_um2,8041.95
+limmat_rop_fast,core_area_um2,43624.5
+limmat_rop_fast,die_area_um2,44104.5
+limmat_rop_fast,excepted_endpoints,388
+limmat_rop_fast,exceptions,8
+limmat_rop_fast,fill_efficiency_pct,96.6
+limmat_rop_fast,hold_slack_ns,0.012526
+limmat_rop_fast,max_delays_ns,0.909
+limmat_rop_fast,period_ns,0.909
+limmat_rop_fast,power_mw,68.7647
+limmat_rop_fast,setup_slack_ns,0.045519
+limmat_rop_fast,synth_cells,43671
+limmat_rop_fast,timed_endpoints,47252
+limmat_rop_fast,wire_length_um,410186
 limmat_rop_lp,bench_bin_quads_per_kcycle,961
 limmat_rop_lp,bench_blend_lanes,4
 limmat_rop_lp,bench_cycles,26670
