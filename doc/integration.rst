@@ -719,3 +719,82 @@ faster bin takes it in the same place as releases 1.0 to 1.3:
 ``make fast-port-clocks`` measures both layouts in one run (679 of the
 level's ``clk`` port registers against 685 of release 1.3's, 115 ``hclk``
 ones against 116).
+
+``make release`` compares release 1.4's timing models with release 1.3's on
+the views check's sample of ports (``make compare-views-fast``), each table
+read at 20 ps of input slew and 5 fF of load, as for release 1.2. Every
+sampled port and arc is in both (693 values a corner on the 56 ports that
+have arcs), and the largest differences by interface, new less old, are:
+
+.. list-table:: Timing models of release 1.4 against release 1.3, largest difference (ps), release run from a clean checkout of fcf59f7
+   :header-rows: 1
+
+   * - Interface
+     - Arcs
+     - SS
+     - TT
+     - FF
+   * - ``prim_*``
+     - input checks; outputs
+     - -65.7; -86.2
+     - -48.2; -67.6
+     - -34.1; -55.6
+   * - ``disp_*``
+     - input checks; outputs
+     - -109.1; -71.2
+     - -64.8; -50.3
+     - -41.0; -38.5
+   * - ``shd_*``
+     - input checks; outputs
+     - +55.4; +34.9
+     - +36.1; +23.6
+     - +26.0; +21.5
+   * - ``axi_*``
+     - input checks; outputs
+     - +95.2; -28.6
+     - +63.8; -18.3
+     - +48.3; -13.6
+   * - ``ahb_*``
+     - input checks; outputs
+     - -185.1; -262.8
+     - -119.6; -179.7
+     - -80.4; -134.8
+   * - ``scan_*``
+     - input checks; outputs
+     - -32.6; -47.6
+     - -17.9; -25.6
+     - -15.9; -15.8
+   * - ``rst_n``
+     - setup against ``hclk`` (the synchronizer's D pin) and ``clk``
+     - -200.9
+     - -130.0
+     - -91.8
+   * - ``clk``
+     - insertion, earliest and latest sink
+     - +33.8
+     - +21.8
+     - +14.4
+   * - ``hclk``
+     - insertion, earliest and latest sink
+     - -18.0
+     - -15.5
+     - -15.1
+
+The layout is new, so every arc moved. A negative input check or output
+asks less of the top (less setup or hold, an earlier output), a positive one
+more. The ``ahb_*`` paths moved most, the other way from release 1.2's
+change: the register block now sits nearer the west pins, so
+``ahb_hrdata[31]`` has 532 ps from clock to output at SS (795 ps in release
+1.3), and the AHB inputs need up to 185 ps less setup but more hold:
+``ahb_hwdata[31]`` needs 62.5 ps of hold at SS and 44.9 ps at FF (release
+1.3: -97.6 and -22.8 ps), and ``ahb_haddr[0]`` 52.6 ps at FF (10.8 ps). The
+``axi_*`` and ``shd_*`` inputs need up to 95 ps more setup (``axi_bresp[0]``
+40.5 ps at SS, against -54.8 ps). Each port meets its budget in the interface
+specification at sign-off, hold at FF included, so a top that drives and
+budgets its paths to that specification needs no change; a top that gives
+the AHB inputs less hold than the specification's minimum input delay, or
+that used release 1.3's arcs with less margin than the budgets, must time
+again with the new models. The models' ``clk`` period arc is 863 ps at SS
+(967 ps in release 1.3), under the 909 ps period. The insertion delays count
+every sink of a tree; the port registers' mean moved by 10.5 ps at most
+(above). The full table is ``build/limmat_rop_fast/reports/compare_views.txt``.
