@@ -277,3 +277,14 @@ sign-off's cell and macro area (taps aside) for runs that went through sign-off.
      - 0
      - 408, 0 (s/o) / 0
      - 18,716 (s/o)
+   * - release 1.4
+     - release_1_4
+     - r13e again from a clean checkout of fcf59f7: make signoff of all five levels, two at a time
+       (PASS each, own checks passing), signoff --release of the new level, views and their
+       comparison with 1.3's: PASS
+     - +45.5 (s/o)
+     - 0
+     - +12.5 (s/o)
+     - 0
+     - 408, 0 (s/o) / 0
+     - 18,716 (s/o)
