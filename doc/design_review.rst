@@ -1126,9 +1126,9 @@ covered by checks on the level's routed layout, layout run r13e.
      - CI always runs lock, design and bench on the level's configuration
        (``make fast-bench``, with coverage and mutants).
      - CI's ``fast-bench`` step
-     - ``make fast-bench`` passes (lock, design, bench, coverage of 99.9% of
-       lines and 99.1% of branches, mutants 30 of 30 and 20 of 20), not yet
-       run in CI
+     - covered, CI from a clean checkout of fcf59f7 passed ``fast-bench``
+       (lock 3 of 3, design 14 of 14, bench 16 of 16, coverage 3 of 3,
+       mutants 2 of 2, at 909 ps) with its other 37 steps
    * - G8
      - The fallback, a missed goal left on the pending list, contradicts the
        release run, since the release bars need nothing open.
@@ -1136,4 +1136,6 @@ covered by checks on the level's routed layout, layout run r13e.
      - In the fallback the release run makes and checks the views without the
        release bars, and the release record says so.
      - Release record
-     - not yet run
+     - not needed: nothing is pending, and the release run from a clean
+       checkout of fcf59f7 ran the release bars, which passed
+       (``runs/release_1_4.rst``)

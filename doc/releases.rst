@@ -17,6 +17,13 @@ The figures of each level are recorded in ``runs/signoff.csv``.
      - Commit
      - Tag
      - Records
+   * - 1.4
+     - ``limmat_rop_fast``
+     - ``signoff/limmat_rop_fast.toml``
+     - r13
+     - fcf59f7
+     - v1.4
+     - release_1_4, layout_r13_fast
    * - 1.3
      - ``limmat_rop_eco2``
      - ``signoff/limmat_rop_eco2.toml``
@@ -49,13 +56,114 @@ The figures of each level are recorded in ``runs/signoff.csv``.
 Release 1.0's figures were recorded by layout run r9 on commit 21123fd, and its release run on
 42b768a gave the same. The earlier releases stay buildable. Their RTL, testbench, patches and layout
 stage scripts are unchanged, ``make`` rebuilds their databases, and ``make signoff`` signs them off
-again beside release 1.3 with their recorded figures. In release 1.3's release run each of them came
-back within 2% of its record.
+again beside the newest with their recorded figures. In release 1.3's and release 1.4's release runs
+each of them came back within 2% of its record.
 
 Slack, power and IR drop rest on the SRAMs' typical-only views, so every path through a macro is an
 estimate, in the block and in its timing models. Slack is sign-off's, setup at SS and hold at FF.
 The records named in the table are kept with the layout runs. They hold the logs, worst paths and
 pictures behind the figures below.
+
+Release 1.4
+-----------
+
+The GPU's faster bin runs its four slices at 1.1 GHz. Release 1.4 is release 1.3's design, with its
+RTL, testbench and patches unchanged, laid out again for a core period of 909 ps as the level
+``limmat_rop_fast`` (layout run r13). It keeps release 1.0's outline, ports, pin shapes and pin order,
+so the top's floorplan does not change, and everything inside the outline is new. No RTL change was
+needed, so the level has no ``fast/rtl.patch``. Its limits are the specification's with the core clock
+at 909 ps, the crossings bounded by one core period, the port budgets in ps as at 1.0 GHz and the
+macros' power scaled with the clock, and its goals keep 30 ps of setup and 8 ps of hold.
+
+``make fast-gds`` builds the level in ``build/limmat_rop_fast``, in about 12 minutes on four threads.
+It applies the four released patches and release 1.3's bench patch to a copy under
+``build/limmat_rop_fast/src``, synthesizes it at 909 ps with the level's own constraints
+(``constraints/fast/``), and lays it out with release 1.0's first six stages and the level's own
+stages in ``flow/fast/``, which read their settings from the file that ``LEVEL_SETTINGS`` names. Against
+release 1.2's stages, the macro clock gates hang where their enables and macros time best, the spare
+groups spread by cell density with three beside the color unit's registers in the upper arm, and a
+flavour stage after routing takes every path under 45 ps at SS one flavour faster before the power
+swaps.
+
+Release 1.4 was built and judged from a clean checkout of commit fcf59f7 by ``make release
+FAST_SIGNOFF_ARGS=--record`` (``runs/release_1_4.rst``): all five levels passed sign-off, releases
+1.0 to 1.3 with their recorded figures, the release bars passed on release 1.4's layout, and its views
+passed their check. The release run's layout gave the same sign-off figures as layout run r13e (setup +45.5 ps, hold
++12.5 ps, 68.765 mW, 410,186 um of wire), which the table below gives.
+
+.. list-table:: Release 1.4, layout run r13e, against release 1.3 (r12)
+   :header-rows: 1
+
+   * - Figure
+     - r12 at 1,000 ps
+     - r13e at 909 ps
+   * - Setup slack at SS
+     - +39.4 ps
+     - +45.5 ps, TNS 0, both modes (TT +135.4 ps, FF +179.4 ps)
+   * - Hold slack at FF
+     - +12.9 ps
+     - +12.5 ps
+   * - Power
+     - 62.25 mW
+     - 68.76 mW (goal 71.5 mW)
+   * - Workload
+     - 26,670 cycles, 26,669.7 ns
+     - 26,593 cycles, 24,199.7 ns (goal 24,300 ns)
+   * - Cell area
+     - 7,954.8 um2
+     - 8,041.9 um2 (goal 8,450 um2)
+   * - Placed cells, SLVT share
+     - 50,638, 4.8%
+     - 51,319, 15.5%
+   * - Port skew at SS
+     - 16.2 ps
+     - 37.9 ps of the 45.5 ps allowed
+   * - Clock insertion at the port registers, against release 1.3
+     - 
+     - ``clk`` +1.7 ps at SS and +0.7 ps at FF, ``hclk`` -8.6 and -10.5 ps
+   * - Static IR drop
+     - 2.02%
+     - 2.24%
+   * - In-bin fill rate
+     - 96.1%
+     - 96.6%
+
+Every timing group that the plan feared at 909 ps closed with 50 ps or more (the specification's
+Release 1.4 speed grade section, and the record of run r13). The worst paths are port paths into
+clock-gate enables, ``prim_valid`` at +45.5 ps and ``axi_wready`` at +50.5 ps.
+
+Closed with release 1.4:
+
+- The speed grade's budgets, groups and flavour plan in the specification, and the review findings G1
+  to G8 on the plan.
+- The level's constraints of both modes, with 909 ps bounds and true reasons, its flow, its sign-off
+  with two planted faults made again on its own copy (both caught), and its views, compared with
+  release 1.3's.
+- CI runs the level's placement, early sign-off and bench at 909 ps.
+
+Weak points of release 1.4:
+
+- Port skew at SS is 37.9 ps of the 45.5 ps allowed, against 16.2 ps in release 1.3.
+- The bench's clock runs at 910 ps: its time precision is 1 ps, so each half period is 455 ps.
+  Sign-off accepts the period within 1%, and reads the workload time 0.1% long and power about 0.1%
+  low.
+- Sign-off read the port paths up to 9 ps worse than the flow's final timing, and the fabric's input
+  paths lost 6 ps of hold after global route. The flavour stage's 15 ps over the setup goal and the
+  6 ps of extra hold repair on ``hclk`` come from that one layout's gap (r13d).
+- The macro gates' hookup reads slack on placement estimates, before repair. For depth slice 1 no
+  net left 60 ps, and its gate took the net with the most estimated slack (+1.4 ps before repair).
+- SLVT rose from 4.8% to 15.5% of the cells, 46% of the blend lanes'. It is taken back only where a
+  cell keeps more than 60 ps, so cells on paths that end with 45 to 60 ps keep theirs, and the
+  flavour stage judges each swap by its own cell's pins.
+- ``make signoff``'s memory budget of 20 GB a level rests on one release run, where five sign-offs at
+  three threads each ran a 48 GB machine out of memory; the lowest free memory with two at a time
+  was 20 GB.
+- CI's ``fast-bench`` step runs the level's bench with coverage and mutants; its two planted faults
+  are run only by ``make signoff``.
+- The views' fast-corner timing model is named ``limmat_rop_fast.lib``, as for every release, which
+  reads like the level's name.
+- The stage scripts in ``flow/fast/`` repeat much of release 1.2's in ``flow/lp/``, which stay as
+  released.
 
 Release 1.3
 -----------
@@ -506,8 +614,10 @@ Weak points of release 1.0, all of which hold for the later releases too unless 
 Views for the top
 -----------------
 
-The top owner takes release 1.3's views from ``build/limmat_rop_eco2/views/``, written by
-``make release`` from a clean checkout, which signs every level off first. Release 1.2's come from
+A top for the faster bin takes release 1.4's views from ``build/limmat_rop_fast/views/``, written by
+``make release`` from a clean checkout, which signs every level off first. A top for the 1.0 GHz bin
+takes release 1.3's from ``build/limmat_rop_eco2/views/``, which the same run writes for the
+comparison of the timing models. Release 1.2's come from
 ``build/limmat_rop_lp/views/`` and release 1.1's from ``build/limmat_rop_eco1/views/`` with the
 views target of their level, and release 1.0's from ``build/limmat_rop/views/`` with ``make views``.
 
