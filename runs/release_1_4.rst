@@ -16,7 +16,8 @@ FAST_SIGNOFF_ARGS=--record``, in 208 minutes on a machine of 15 cores and 48 GB:
 3. ``make views``, ``make test-check-views``, ``make compare-views-fast`` and ``make test-compare-views``
    on release 1.4's layout, which also builds release 1.3's views for the comparison.
 
-Two CI runs ran beside it, each from a clean checkout with an empty HOME (CI, below).
+Two CI runs ran beside it, and a third after it, each from a clean checkout with an empty HOME (CI,
+below).
 
 An earlier release run, from a clean checkout of 16aace6 (the same stage scripts and so the same
 layouts), signed the five levels off five at a time with three threads each. Available memory fell to
@@ -122,12 +123,15 @@ passed on its six cases, each of the four broken ones failing for its own reason
 CI
 --
 
-``.ci/run`` passed its 38 steps in both runs, each from a clean checkout with an empty HOME:
+``.ci/run`` passed its 38 steps in both runs, each from a clean checkout with an empty HOME, and
+again once the release run had ended:
 
 - commit fcf59f7, pinned to 8 of the 15 cores beside release 1.4's sign-off in step 1: 30 minutes
   (1,823 s), the lanes on 2 cores each;
 - commit 3ef18ad (fcf59f7 with the recorded figures), pinned to 11 cores beside the release bars'
-  sign-off: 22 minutes (1,316 s), the lanes on 3, 2, 2 and 4 cores, ending after 20 to 22 minutes.
+  sign-off: 22 minutes (1,316 s), the lanes on 3, 2, 2 and 4 cores, ending after 20 to 22 minutes;
+- commit f1fb820 (with the integration notes' model comparison), alone on all 15 cores: 17 minutes
+  (1,034 s), the lanes on 4, 3, 3 and 5 cores, ending after 15 to 17 minutes.
 
 Not checked or weak
 -------------------

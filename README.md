@@ -101,7 +101,6 @@ spare gate 69 um from its logic, and more) are listed with each release in
 - `make signoff`'s memory budget of 20 GB a level rests on one release run, where five sign-offs at
   three threads each ran a 48 GB machine out of memory; the lowest free memory with two at a time
   was 20 GB.
-- CI takes 22 minutes on 11 cores, over its aim of 20; it was not timed on all 15 cores alone.
 - CI's `fast-bench` step runs the level's bench with coverage and mutants, and leaves its planted
   faults to `make signoff`.
 - The views' fast-corner timing model is named `limmat_rop_fast.lib`, as for every release, which
@@ -147,12 +146,10 @@ each on its own CPUs with its own log under `build/ci` (`ci.mk`):
   release 1.1, and for release 1.3 release 1.2's RTL, which must fail `bin_order` on bin 28).
 
 On the machine's 15 cores the lanes take 4, 3, 3 and 5 of them. CI from a clean clone of commit
-3ef18ad with an empty HOME passed its 38 steps in 22 minutes (1,316 s) on 11 of the 15 cores, where
-the lanes took 3, 2, 2 and 4 and ended after 20 to 22 minutes, while the release bars' sign-off ran
-beside it with four threads. A run of commit fcf59f7 on 8 cores beside the release run's last sign-off
-passed the same 38 steps in 30 minutes. That is still over the aim of 20 minutes, as each lane's
-early sign-off alone takes about 7 minutes. Release 1.3's change and release 1.4's layout past
-placement need routed layouts and run in `make signoff`.
+f1fb820 with an empty HOME, alone on the machine, passed its 38 steps in 17 minutes (1,034 s), the
+lanes ending after 15 to 17 minutes, within the aim of 20. Earlier runs beside the release run took
+22 minutes on 11 cores and 30 on 8 (`runs/release_1_4.rst`). Release 1.3's change and release
+1.4's layout past placement need routed layouts and run in `make signoff`.
 
 `make signoff` rebuilds all five levels from a clean checkout: release 1.0's layout to GDS, the ECO
 on it (`make eco`), release 1.2's own layout (`make lp-gds`), release 1.3's change on it
