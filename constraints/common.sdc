@@ -32,7 +32,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # Core reset
-# rst_n is asserted asynchronously and reaches only the clear pins of rop_reset_sync, whose second
-# stage releases it on clk, so its wire is bounded by one core period and has no hold check.
+# rst_n is asserted asynchronously. It reaches the clear pins of rop_reset_sync, whose second stage
+# releases the core reset on clk, and, in every release after 1.0, the data pin of the first stage of
+# the two-flop synchronizer on hclk in rop_state_cdc, whose output resets the fabric half of the state
+# handshake. Both first stages may resolve late, so its wires are bounded by one core period and have
+# no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
