@@ -151,7 +151,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with
      - out
      - 1
      - ``clk``
-     - 500 ps, 1 whenever the core is out of reset
+     - 500 ps, 1 from the ``clk`` edge after the core reset ends
    * - ``axi_bresp``
      - in
      - 2
@@ -454,7 +454,8 @@ pixel at most once, that order affects no image.
 
 Pixel i of a quad is the screen pixel (2 quad_x + (i & 1), 2 quad_y + (i >> 1)).
 The tag is the reorder-buffer entry. Bin markers also take an entry, so the
-tags of consecutive quads are not always consecutive. At most 128 entries,
+tags of consecutive quads are not always consecutive. Entries are taken in
+order, modulo 128, from tag 0 after a core reset. At most 128 entries,
 quads and markers together, are in use at once. ``disp_valid`` falls after a
 transfer unless the next quad is loaded in the same cycle.
 
@@ -490,9 +491,12 @@ A pixel is RGBA8 with R in [7:0], G in [15:8], B in [23:16] and A in
 quad it was sent exactly once, discarded quads included, and must never
 return a tag twice. A second return that arrives after its tag has been
 drained and sent again cannot be told from the new quad's return and is
-taken as that. A return whose tag is not outstanding (never sent, already
+taken as that. A return whose tag is not outstanding (never allocated, already
 returned, or a marker's entry) is dropped and adds one to the stray count,
-which saturates at 255.
+which saturates at 255. A tag is outstanding from the first cycle in which
+its quad shows on ``disp_*``, so a return for a quad still waiting at the
+port is taken as its return, and the quad's own return then counts as a
+repeated return.
 
 Blend
 ~~~~~
@@ -530,7 +534,10 @@ nearest. ``src`` is the returned pixel, ``dst`` the color buffer's pixel, and
 
 Uncovered pixels keep the destination, and a discarded quad writes nothing.
 A bin start with ``clear`` sets every pixel of the bin to the bin's clear
-color before its first quad is blended. A bin start without ``clear`` leaves
+color before its first quad is blended. With the block idle, the first quad
+of a bin with ``clear`` leaves on ``disp_*`` at most 300 ``clk`` cycles after
+its bin start is taken, and a bin with ``clear`` and no quads sends its first
+beat at most 300 ``clk`` cycles after. A bin start without ``clear`` leaves
 the previous bin's image in place. Neither buffer is reset, so a bin without a
 clear after a core reset or power-up starts from undefined content.
 
@@ -569,12 +576,12 @@ The pixel at (x, y) within the bin is thus at
 For example, with ``RESOLVE_BASE`` = 0x8000_0000, bin (2, 1) is written at
 0x8010_8000 to 0x8010_BFFF.
 
-The block sends each burst address as soon as the one before it is accepted,
-independently of the data. W beats may therefore come before their address,
+Within a bin, each burst address goes out in the cycle after the one before
+it is accepted, and AW is idle for at least one cycle between bins. Addresses
+go out independently of the data, so W beats may come before their address,
 as AXI4 allows, and the L2 port must accept them in that order. The block
-does not wait for write responses. ``axi_bready`` is 1 whenever the core is
-out of reset, and a response other than OKAY sets the sticky ``axi_error``
-bit. There is no read channel.
+does not wait for write responses (``axi_bready`` in Ports), and a response
+other than OKAY sets the sticky ``axi_error`` bit. There is no read channel.
 
 Registers
 ---------
@@ -622,11 +629,14 @@ Other offsets read 0, and writes to them or to ``STATUS`` are ignored. Read
 data is driven in the data phase from the register, so a read in the cycle
 after a write to the same register returns the new value.
 
-``STATUS`` bits come from the core through two-flop synchronizers and lag it
-by up to three ``hclk`` cycles. Bit 0 is 1 when the core has received a state
-set since its last reset. ``axi_error`` and the stray count are cleared only
-by a core reset. The stray count crosses as a Gray code, so a read while it
-changes returns either the old or the new count.
+``STATUS`` bits come from the core through two-flop synchronizers. A stray
+return or an error response shows in every read whose data phase ends two
+``clk`` cycles plus four ``hclk`` cycles or more after its transfer. Bit 0 is
+1 when the core has received a state set since its last reset. ``axi_error``
+and the stray count are cleared only by a core reset. The stray count crosses
+as a Gray code, so a read while it counts returns either the old or the new
+count. A read within one ``clk`` cycle plus three ``hclk`` cycles after
+``rst_n`` falls may return any stray count.
 
 Any write to 0x000 to 0x010 marks the register set dirty, and the whole set is
 then sent to the core by a four-phase handshake of a held word. The fabric
@@ -644,9 +654,10 @@ Resets
 
 The valid and ready outputs of every ``clk`` port are 0 from the first ``clk``
 edge after ``rst_n`` falls until the core reset ends, two or three ``clk``
-edges after ``rst_n`` rises. A transfer offered in the cycle in which
-``rst_n`` falls may or may not be taken. ``ahb_hreadyout`` is 1 throughout a
-fabric reset, and the AHB master issues no transfer during it.
+edges after ``rst_n`` rises, and ``axi_bready`` rises one edge after the
+others. A transfer offered in the cycle in which ``rst_n`` falls may or may
+not be taken. ``ahb_hreadyout`` is 1 throughout a fabric reset, and the AHB
+master issues no transfer during it.
 
 .. list-table::
    :header-rows: 1
@@ -660,10 +671,13 @@ fabric reset, and the AHB master issues no transfer during it.
        to the defaults and the core has no state. ``axi_error`` and the stray
        count are cleared. The depth and color buffers keep their content.
        The fabric side resends its whole register set, and ``prim_ready``
-       stays low until the set has arrived. The primitive port then takes the
-       first word as a header and drops whole records until a bin-start
-       header, which is taken. ``shd_ready`` is 1 from the first
-       cycle after the reset, and a return in that cycle is a stray.
+       stays low until the set has arrived. ``prim_ready`` rises at most 12
+       ``clk`` cycles plus 8 ``hclk`` cycles after ``rst_n`` rises. The
+       primitive port then takes the first word as a header and drops whole
+       records until a bin-start header, which is taken. A bin start of the
+       wrong length is dropped and does not end the search. ``shd_ready``
+       is 1 from the first cycle after the reset, and a return in that cycle
+       is a stray.
    * - Fabric alone
      - The registers return to their reset values and nothing is sent, so the
        core goes on with its pending copy. The first register write after the
@@ -673,7 +687,7 @@ fabric reset, and the AHB master issues no transfer during it.
        the core receives the set that was being sent. A set written after the
        reset is sent once that handshake has ended, that is once its
        acknowledge has been seen and has fallen again.
-   * - Both, with ``ahb_hresetn`` asserted while ``rst_n`` is low
+   * - Both, with either asserted while the other is low
      - As the core reset, and the core then receives the default set.
    * - ``ahb_hresetn`` asserted after ``rst_n`` has risen
      - The fabric side may already have resent its set from before the
@@ -701,6 +715,10 @@ Where requests meet
        while the set is crossing, the order is free.
    * - A return for a tag that is not outstanding
      - Dropped and counted. ``shd_ready`` stays 1.
+   * - A return for the tag of a quad that still waits at the port
+       (``disp_valid`` high, ``disp_ready`` low)
+     - It is taken as the quad's return. The quad's own return then counts
+       as a repeated return, and is dropped and counted.
    * - A repeated return after its tag has been sent again
      - It is taken as the new quad's return.
    * - Two quads of one pixel (two triangles)

@@ -260,9 +260,11 @@ beats, four bursts of 128 beats, in 512 cycles while ``axi_wready`` stays
 high. The beat stream runs on credits. ``rop_resolve`` holds four (its W
 output register and a three-entry FIFO), and the color unit issues a bank
 read only while it holds one, so every beat in flight when ``axi_wready``
-falls has a slot. Each burst address goes out on AW as soon as the one
-before it is accepted, independently of the beats, so W beats may lead their
-address.
+falls has a slot. Within a bin, each burst address goes out on AW in the
+cycle after the one before it is accepted. ``rop_resolve`` registers its
+ready for the next bin's start from the last address handshake, so AW is idle
+for at least one cycle between bins. Addresses go out independently of the
+beats, so W beats may lead their address.
 
 The clear of the color buffer is merged with resolve. When the drain reaches
 the next bin start with its clear flag while resolve is running, it pops that
