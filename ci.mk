@@ -9,7 +9,9 @@
 #          check, and the tests of release 1.2's checks that read the ECO's layout
 #   lp     release 1.2 through placement with early sign-off, then its bench, coverage, mutants and
 #          assertion runs
-#   fast   release 1.4 through placement with early sign-off, then its bench, coverage and mutants
+#   fast   release 1.4 through placement with early sign-off, on through its clock tree to the stitch of
+#          its chains with equivalence of that netlist and the floorplan and scan check and its test,
+#          then its bench, coverage and mutants
 #   bench  release 1.0's bench, four-state check and assertion runs, then those of releases 1.1 and 1.3,
 #          where release 1.2's RTL must fail release 1.3's new case
 # Only the flow lane builds release 1.0's and the ECO's layouts, and the source copies are pinned (-o)
@@ -19,7 +21,7 @@ CI_LANE_flow := place equiv early check-floorplan test-check-floorplan test-flow
   test-scan-shift test-check-utilization test-check-clocks test-congestion-map test-timing-excerpt eco test-eco-check \
   test-check-macro-gates test-check-clocks-reference
 CI_LANE_lp := lp-place lp-early test-lp-scan-shift lp-bench lp-asserts test-lp-asserts
-CI_LANE_fast := fast-place fast-early fast-bench
+CI_LANE_fast := fast-place fast-early fast-stitch fast-equiv fast-check-floorplan test-fast-check-floorplan fast-bench
 CI_LANE_bench := bench xcheck test-xcheck asserts test-asserts eco-bench eco-asserts test-eco-asserts eco2-bench \
   eco2-asserts test-eco2-asserts
 CI_LANES := flow lp fast bench

@@ -78,3 +78,62 @@ fast-flavours: $(FAST_BUILD)/$(FAST_FINAL_STAGE).odb.sha
 	$(PYTHON_EXE) scripts/flavour_census.py $(FAST_BUILD)/$(FAST_FINAL_STAGE).def --out $(FAST_REPORTS)/flavour_census.rst
 
 .PHONY: fast-flavours
+
+# Equivalence and the floorplan and scan check of the level's placement, for CI
+# The level stitches its chains behind the clock tree, so CI runs its flow to the stitch, and both judge
+# that database: its netlist is proved against the patched RTL, and its floorplan, pins, macros and
+# chains are held to the flow's settings, with the spare flops named off the chains.
+FAST_SPARE_ENV = CHECK_SPARES='$(FAST_SPARE_FLOPS)' CHECK_SPARE_COUNT=$(FAST_SPARE_FLOP_COUNT)
+FAST_PLACED_STAGE := 11_scan_stitch
+
+fast-stitch: $(FAST_BUILD)/$(FAST_PLACED_STAGE).odb.sha
+
+ifneq ($(BUILD),$(FAST_BUILD))
+$(FAST_BUILD)/equiv.stamp: private EQUIV_BUILD = $(FAST_BUILD)
+$(FAST_BUILD)/equiv.stamp: private EQUIV_STAGE = $(FAST_PLACED_STAGE)
+$(FAST_BUILD)/equiv.stamp: private EQUIV_SOURCES = $$(cat $(FAST_BUILD)/synth_files.list)
+$(FAST_BUILD)/equiv.stamp: private EQUIV_LOGS = $(FAST_LOGS)
+$(FAST_BUILD)/equiv.stamp: $(FAST_BUILD)/$(FAST_PLACED_STAGE).odb.sha $(FAST_BUILD)/synth.v.sha $(FAST_BUILD)/synth_sources.sha \
+  $(call fast_hash,flow/equiv_netlist.tcl tools/tools.mk)
+	$(equiv_recipe)
+endif
+
+fast-equiv: $(FAST_BUILD)/equiv.stamp
+
+fast-check-floorplan: $(FAST_BUILD)/$(FAST_PLACED_STAGE).odb.sha
+	@mkdir -p $(FAST_LOGS)
+	@CHECK_DB=$(FAST_BUILD)/$(FAST_PLACED_STAGE).odb REPORTS_DIR=$(FAST_REPORTS) $(FAST_SPARE_ENV) $(PNR_RUN) \
+	  scripts/check_floorplan.tcl > $(FAST_LOGS)/check_floorplan.log 2>&1; status=$$?; \
+	  sed -n '/^check /,$$p' $(FAST_LOGS)/check_floorplan.log; exit $$status
+
+.PHONY: fast-stitch fast-equiv fast-check-floorplan
+
+# The same check on the level's stitched database with one fault each: two color banks swapped in the
+# north row, disp_valid moved to the west edge, and the spare flops left unnamed, so that the chains leave
+# out 40 flops that are not spares. Each must fail on its own item alone.
+define fast_floorplan_case
+CHECK_DB=$(FAST_BUILD)/$(FAST_PLACED_STAGE).odb REPORTS_DIR=$(FAST_REPORTS) $(FAST_SPARE_ENV) $(2) $(PNR_RUN) \
+  scripts/check_floorplan.tcl > $(FAST_LOGS)/check_floorplan_$(1).log 2>&1; status=$$?; log=$(FAST_LOGS)/check_floorplan_$(1).log; \
+if [ $$status -eq 1 ] && grep -q '$(3)' $$log && [ $$(grep -c '^check .* FAIL' $$log) -eq 1 ]; then \
+  echo "floorplan check of $(TOP)_fast, $(1): fails as it should"; \
+else echo "floorplan check of $(TOP)_fast, $(1): exit $$status, without the expected failure alone"; \
+  sed -n '/^check /,$$p' $$log | cut -c1-300; failed=1; fi
+endef
+
+test-fast-check-floorplan: $(FAST_BUILD)/$(FAST_PLACED_STAGE).odb.sha
+	@mkdir -p $(FAST_LOGS)
+	@failed=0; \
+	$(call fast_floorplan_case,color_banks_swapped,CHECK_UPDATE=tests/cases/color_banks_swapped.def,^check macros FAIL.*color1 .* is out of order); \
+	$(call fast_floorplan_case,pin_on_wrong_edge,CHECK_UPDATE=tests/cases/pin_on_wrong_edge.def,^check pin_sides FAIL.*disp_valid is at .* off the notch_east edge); \
+	$(call fast_floorplan_case,unnamed_spares,CHECK_SPARES=no_spare CHECK_SPARE_COUNT=0,^check scan_chains FAIL.*$(FAST_SPARE_FLOP_COUNT) scan flops off the chains are not named spares); \
+	exit $$failed
+
+.PHONY: test-fast-check-floorplan
+
+# The proof's own test on the level's netlist with one inverter made a buffer (about five minutes on four
+# threads), run for the record and not in CI
+test-fast-equiv: private EQUIV_BUILD = $(FAST_BUILD)
+test-fast-equiv: $(FAST_BUILD)/equiv.stamp
+	$(equiv_fault_recipe)
+
+.PHONY: test-fast-equiv

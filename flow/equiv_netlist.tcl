@@ -1,8 +1,9 @@
-# Netlist of the placed design for the equivalence check, without the stitched scan outputs
+# Netlist of a placed database for the equivalence check, without the stitched scan outputs. The stage is
+# EQUIV_STAGE, in the level's folder RESULTS_DIR.
 
 source [file join [file dirname [info script]] lib.tcl]
 
-read_db [stage_file 9_detail_place]
+read_db [stage_file $::env(EQUIV_STAGE)]
 set block [ord::get_db_block]
 
 # The RTL ties scan_out low and the stitch drives it from the chains, so those ports are left out of
