@@ -178,8 +178,15 @@ ECO_RELEASE_OUT ?= build/signoff_release_$(ECO_NAME)
 ECO_SIGNOFF_ARGS ?=
 ECO_LEVEL = BUILD=$(ECO_BUILD) FINAL_STAGE=e4_final SIGNOFF_CONFIG=signoff/$(TOP)_$(ECO_NAME).toml \
   SIGNOFF_VARS='-D release=$(BUILD)' SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) RELEASE_OUT=$(ECO_RELEASE_OUT) \
-  SIGNOFF_ARGS='$(ECO_SIGNOFF_ARGS)' LEVEL_LIMITS=$(ECO_LIMITS) FLOORPLAN_REPORTS=$(REPORTS_DIR) \
+  SIGNOFF_ARGS='$(ECO_SIGNOFF_ARGS)' LEVEL_LIMITS=$(ECO_LIMITS) FLOORPLAN_REPORTS=$(REPORTS_DIR) $(RELEASE_CONSTRAINTS) \
   RTL_FILES="$$({ echo $(ECO_SRC)/rtl/rop_pkg.sv; ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | grep -v -x $(ECO_SRC)/rtl/rop_pkg.sv; } | tr '\n' ' ')"
+
+# Releases 1.0 to 1.3 share the constraints and views script of config.mk and this file. Release 1.4's level
+# sets its own on the command line, which a make started from it passes on, so the other levels name
+# theirs again.
+RELEASE_CONSTRAINTS = FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+  SDC_FILES='constraints/common.sdc constraints/func.sdc constraints/shift.sdc' VIEWS_SCRIPT=flow/views.tcl \
+  VIEW_SDC_DIR=constraints
 
 # Every level: release 1.0's layout, the ECO on it, release 1.2's own layout, release 1.3's change on it and
 # release 1.4's own layout, then the five sign-offs side by side, SIGNOFF_PARALLEL at a time with
@@ -240,8 +247,7 @@ release:
 	echo "== release signoff-release and views of $(TOP)_fast, side by side"; start=$$(date +%s); \
 	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FAST_SIGNOFF_LEVEL) $(PINNED_LAYOUT_FAST) signoff-release \
 	  > $(FAST_BUILD)/release_signoff.log 2>&1; echo $$? > $(FAST_BUILD)/release_signoff.status; } & \
-	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FAST_SIGNOFF_LEVEL) $(PINNED_LAYOUT_FAST) views test-check-views \
-	  compare-views-fast test-compare-views \
+	{ $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) release-views \
 	  > $(FAST_BUILD)/release_views.log 2>&1; echo $$? > $(FAST_BUILD)/release_views.status; } & \
 	wait; \
 	tail -3 $(FAST_BUILD)/release_signoff.log; grep -E '^(check|note|views|compare)' $(FAST_BUILD)/release_views.log | tail -30; \
@@ -253,6 +259,12 @@ release:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "release: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The views part of make release on the layouts as built: release 1.4's views, their check and its test, and
+# the comparison with release 1.3's views, which it builds with release 1.3's own constraints
+release-views:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FAST_SIGNOFF_LEVEL) $(PINNED_LAYOUT_FAST) views test-check-views \
+	  compare-views-fast test-compare-views
 
 PINNED_LAYOUT_LP = -o $(LP_BUILD)/synth.v.sha -o $(LP_BUILD)/17_final.odb.sha -o $(LP_BUILD)/17_final.gds
 
@@ -354,7 +366,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: FORCE synth floorplan place gds signoff signoff-lp signoff-run release signoff-release scan-shift test-scan-shift check-final-floorplan test-check-utilization check-clocks test-check-clocks final-cells xcheck xcheck-final layout-picture test-signoff-checks early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model clean-flow
+.PHONY: FORCE synth floorplan place gds signoff signoff-lp signoff-run release release-views signoff-release scan-shift test-scan-shift check-final-floorplan test-check-utilization check-clocks test-check-clocks final-cells xcheck xcheck-final layout-picture test-signoff-checks early check-floorplan test-check-floorplan test-flow-checks test-netlist-report equiv bench model clean-flow
 .DELETE_ON_ERROR:
 
 print-%:

@@ -21,7 +21,7 @@ LP_SIGNOFF_STEPS := signoff-run scan-shift check-final-floorplan check-clocks ch
 LP_SIGNOFF_LEVEL = BUILD=$(LP_BUILD) FINAL_STAGE=$(LP_FINAL_STAGE) SIGNOFF_CONFIG=signoff/$(TOP)_lp.toml \
   SIGNOFF_VARS='-D release=$(BUILD)' SIGNOFF_OUT=$(LP_SIGNOFF_OUT) RELEASE_OUT=$(LP_RELEASE_OUT) \
   SIGNOFF_ARGS='$(LP_SIGNOFF_ARGS)' \
-  LEVEL_LIMITS=$(LP_LIMITS) FLOORPLAN_REPORTS=$(LP_REPORTS) \
+  LEVEL_LIMITS=$(LP_LIMITS) FLOORPLAN_REPORTS=$(LP_REPORTS) $(RELEASE_CONSTRAINTS) \
   RTL_FILES="$$({ echo $(LP_SRC)/rtl/rop_pkg.sv; ls $(LP_SRC)/rtl/*.sv | LC_ALL=C sort | grep -v -x $(LP_SRC)/rtl/rop_pkg.sv; } | tr '\n' ' ')"
 
 ifeq ($(BUILD),$(LP_BUILD))
