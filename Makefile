@@ -260,11 +260,11 @@ release:
 	echo "release: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The views part of make release on the layouts as built: release 1.4's views, their check and its test, and
-# the comparison with release 1.3's views, which it builds with release 1.3's own constraints
+# The views part of make release on the layouts as built: release 1.4's views, their check and its test, the
+# comparison with release 1.3's views, which it builds with release 1.3's own constraints, and their check
 release-views:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FAST_SIGNOFF_LEVEL) $(PINNED_LAYOUT_FAST) views test-check-views \
-	  compare-views-fast test-compare-views
+	  compare-views-fast test-compare-views check-views-eco2
 
 PINNED_LAYOUT_LP = -o $(LP_BUILD)/synth.v.sha -o $(LP_BUILD)/17_final.odb.sha -o $(LP_BUILD)/17_final.gds
 
