@@ -541,8 +541,8 @@ and a top built for release 1.2 takes it without change:
   draws 62.25 mW in the workload run, as release 1.2 does, and
   its IR drop is 2.02%.
 
-``make release`` writes release 1.3's views into
-``build/limmat_rop_eco2/views/``, checks them as above, and compares its
+Release 1.3's release run wrote its views into
+``build/limmat_rop_eco2/views/``, checked them as above, and compared its
 timing models with release 1.2's on the same sampled ports
 (``make compare-views-eco2``). The change touches no port's path, so every
 arc should stay within the 5 ps of the views check.

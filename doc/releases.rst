@@ -139,7 +139,9 @@ Closed with release 1.4:
 - The level's constraints of both modes, with 909 ps bounds and true reasons, its flow, its sign-off
   with two planted faults made again on its own copy (both caught), and its views, compared with
   release 1.3's.
-- CI runs the level's placement, early sign-off and bench at 909 ps.
+- CI runs the level's placement and early sign-off at 909 ps, its flow on to the stitch of its
+  chains with equivalence of that netlist and the patched RTL, the floorplan and scan check on that
+  database with the check's test, and its bench.
 
 Weak points of release 1.4:
 
@@ -160,8 +162,14 @@ Weak points of release 1.4:
   was 20 GB.
 - CI's ``fast-bench`` step runs the level's bench with coverage and mutants; its two planted faults
   are run only by ``make signoff``.
+- The equivalence proof's test on a changed netlist (``make test-fast-equiv``, about five minutes on
+  four threads) runs outside CI.
 - The views' fast-corner timing model is named ``limmat_rop_fast.lib``, as for every release, which
   reads like the level's name.
+- ``make release`` at tag v1.4 writes release 1.3's views with release 1.4's constraints at 909 ps
+  and does not check them. Their timing models and abstract are the same as with release 1.3's own
+  constraints, but a top of the 1.0 GHz bin takes its constraints from ``make release`` at commit
+  c7e88b7 or later (``runs/release_1_4_checks.rst``).
 - The stage scripts in ``flow/fast/`` repeat much of release 1.2's in ``flow/lp/``, which stay as
   released.
 
@@ -564,9 +572,10 @@ Weak points:
   ``state_crossing`` accepts any whole register state written during a burst for a bin drawn at
   once, and has no fabric reset that starts after a core reset while the resend is in flight.
 - The ECO flow can't add a clock gate or remove an endpoint that is not a register.
-- A comment in ``constraints/common.sdc`` still says that ``rst_n`` reaches only the reset
-  synchronizer. Since release 1.1 it also feeds the ``rst_n`` synchronizer on ``hclk``. The file is
-  an input of every timed stage of releases 1.0 and 1.1, so it is left as released.
+- A checkout of tags v1.1 to v1.4 still gives the ``rst_n`` exception in ``constraints/common.sdc``
+  the reason that ``rst_n`` reaches only the reset synchronizer, although from release 1.1 on it also
+  feeds the ``rst_n`` synchronizer on ``hclk``. The bound covers both endpoints. From commit bf8341a
+  the file names both, and so do the 1.0 GHz bin's hand-off constraints that ``make release`` writes.
 
 Release 1.0
 -----------
@@ -616,8 +625,8 @@ Views for the top
 
 A top for the faster bin takes release 1.4's views from ``build/limmat_rop_fast/views/``, written by
 ``make release`` from a clean checkout, which signs every level off first. A top for the 1.0 GHz bin
-takes release 1.3's from ``build/limmat_rop_eco2/views/``, which the same run writes for the
-comparison of the timing models. Release 1.2's come from
+takes release 1.3's from ``build/limmat_rop_eco2/views/``, which the same run writes from release
+1.3's own constraints and checks. Release 1.2's come from
 ``build/limmat_rop_lp/views/`` and release 1.1's from ``build/limmat_rop_eco1/views/`` with the
 views target of their level, and release 1.0's from ``build/limmat_rop/views/`` with ``make views``.
 

@@ -288,3 +288,13 @@ sign-off's cell and macro area (taps aside) for runs that went through sign-off.
      - 0
      - 408, 0 (s/o) / 0
      - 18,716 (s/o)
+   * - release 1.4 again
+     - release_1_4_checks
+     - r13e and the earlier levels again from a clean checkout of bf8341a (the rst_n reason in the
+       shared constraints): make release, every level PASS with its recorded figures, release bars PASS
+     - +45.5 (s/o)
+     - 0
+     - +12.5 (s/o)
+     - 0
+     - 408, 0 (s/o) / 0
+     - 18,716 (s/o)

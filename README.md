@@ -23,9 +23,11 @@ the release for the 1.0 GHz bin. Every release, its sign-off and its weak points
 ## Targets and results
 
 Release 1.4's figures come from layout run r13e, signed off in the release run from a clean checkout
-of commit fcf59f7 and recorded in `runs/signoff.csv` as `limmat_rop_fast`. Its limits are the
-specification's with the core clock at 909 ps, the crossings bounded by one core period, the port
-budgets in ps as at 1.0 GHz and the macros' power scaled with the clock. Slack, power and IR drop
+of commit fcf59f7 and recorded in `runs/signoff.csv` as `limmat_rop_fast`. A second release run, from
+a clean checkout of bf8341a, gave every level's recorded figures again
+(`runs/release_1_4_checks.rst`). Its limits are the specification's with the core clock at 909 ps,
+the crossings bounded by one core period, the port budgets in ps as at 1.0 GHz and the macros' power
+scaled with the clock. Slack, power and IR drop
 rest on the SRAMs' typical-only views, so paths through a macro are estimates. The earlier releases'
 figures are in [doc/releases.rst](doc/releases.rst).
 
@@ -56,8 +58,8 @@ figures are in [doc/releases.rst](doc/releases.rst).
 A top for the faster bin takes release 1.4's views from `build/limmat_rop_fast/views/`, which
 `make release` writes and checks. They have release 1.3's footprint and pins, and new timing models,
 whose arcs against release 1.3's are in the integration notes. A top for the 1.0 GHz bin keeps
-release 1.3's views, which `make release` also writes, to `build/limmat_rop_eco2/views/`, for the
-comparison. The files are listed in [doc/releases.rst](doc/releases.rst), and how to place the block,
+release 1.3's views, which `make release` also writes from release 1.3's own constraints, to
+`build/limmat_rop_eco2/views/`, and checks. The files are listed in [doc/releases.rst](doc/releases.rst), and how to place the block,
 feed its grid and use the models is in [doc/integration.rst](doc/integration.rst).
 
 ## Closed and open
@@ -105,6 +107,9 @@ spare gate 69 um from its logic, and more) are listed with each release in
   faults to `make signoff`.
 - The views' fast-corner timing model is named `limmat_rop_fast.lib`, as for every release, which
   reads like the level's name.
+- `make release` at tag v1.4 writes release 1.3's views with release 1.4's constraints at 909 ps;
+  the 1.0 GHz bin's constraints come from `make release` at commit c7e88b7 or later
+  (`runs/release_1_4_checks.rst`).
 - The stage scripts in `flow/fast/` repeat much of release 1.2's in `flow/lp/`, and those repeat
   parts of release 1.0's; the released ones stay byte for byte.
 - From release 1.3's design: the testbench gaps T2, T3 and T4 of release 1.3's review; a macro clock
@@ -118,9 +123,15 @@ spare gate 69 um from its logic, and more) are listed with each release in
   450 windows; the RTL check's compare points at the register files' enables rest on 20,000 random
   cycles; IR drop is taken with ideal supplies over the M9 pins; the timing models are checked on 61
   sampled ports, without `rst_n`.
-- CI's equivalence check on the placed netlist uses weakened settings
-  ([tools/README.rst](tools/README.rst)), and its assertion runs draw their own stimulus; the
-  sign-off's own equivalence, RTL and bench checks run in full.
+- CI's equivalence checks on release 1.0's placed netlist and release 1.4's stitched netlist use
+  weakened settings ([tools/README.rst](tools/README.rst)), and its assertion runs draw their own
+  stimulus; the sign-off's own equivalence, RTL and bench checks run in full.
+- CI proves no netlist of releases 1.1 to 1.3, and holds only release 1.0's and release 1.4's
+  placements to the floorplan and scan targets; the later levels' own checks run in `make signoff`.
+- The equivalence proof's test on a changed netlist of release 1.4 (`make test-fast-equiv`) takes
+  about five minutes on four threads and runs outside CI.
+- CI alone on 15 cores took 19.8 minutes, so its aim of 20 has about 10 s of margin; the fast lane,
+  with release 1.4's flow to the stitch, its proof and its bench, sets it.
 
 ## Building and testing
 
@@ -138,18 +149,21 @@ each on its own CPUs with its own log under `build/ci` (`ci.mk`):
 - lp: release 1.2 through placement with the early sign-off and the test of its scan check, then its
   twelve runs with coverage and mutants and again with the assertions on, with a test that the depth
   gate's fault fails them;
-- fast: release 1.4 through placement at 909 ps with the early sign-off, then its twelve runs with
-  coverage and mutants;
+- fast: release 1.4 through placement at 909 ps with the early sign-off, on through its clock tree
+  to the stitch of its chains, equivalence of that netlist with release 1.4's patched RTL, the
+  floorplan and scan check on that database and the check's test on three broken inputs, then its
+  twelve runs with coverage and mutants;
 - bench: release 1.0's testbench with coverage and mutants through the sign-off command, the
   four-state check after reset and the eleven runs with the RTL's assertions on, then those of
   releases 1.1 and 1.3, with a test that a known fault fails them (release 1.0's crossing for
   release 1.1, and for release 1.3 release 1.2's RTL, which must fail `bin_order` on bin 28).
 
 On the machine's 15 cores the lanes take 4, 3, 3 and 5 of them. CI from a clean clone of commit
-f1fb820 with an empty HOME, alone on the machine, passed its 38 steps in 17 minutes (1,034 s), the
-lanes ending after 15 to 17 minutes, within the aim of 20. Earlier runs beside the release run took
-22 minutes on 11 cores and 30 on 8 (`runs/release_1_4.rst`). Release 1.3's change and release
-1.4's layout past placement need routed layouts and run in `make signoff`.
+ae96fb3 with an empty HOME, alone on the machine, passed its 42 steps in 19.8 minutes (1,189 s), the
+lanes ending after 16.8 to 19.7 minutes, within the aim of 20 but with little to spare; the fast lane
+is the longest. A run beside a release run took 46 minutes on 8 cores
+(`runs/release_1_4_checks.rst`). Release 1.3's change and release
+1.4's layout past the stitch need routed layouts and run in `make signoff`.
 
 `make signoff` rebuilds all five levels from a clean checkout: release 1.0's layout to GDS, the ECO
 on it (`make eco`), release 1.2's own layout (`make lp-gds`), release 1.3's change on it
